@@ -1,0 +1,40 @@
+# TOOLS
+
+# Layout and synthesis run on eight pinned cores.
+TOOL_CPUS ?= 0-7
+SYNTH_RUN = taskset -c $(TOOL_CPUS) gatesyn
+PNR_RUN = taskset -c $(TOOL_CPUS) laypnr -exit
+EQUIV_RUN = eqcheck
+TOOL_VERSIONS = gatesyn laypnr poppy eqcheck
+
+# SYNTHESIS
+
+$(BUILD)/synth/gulbene_tm.v: $(call sums,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)) $(BUILD)/settings/DESIGN.tcl \
+		$(BUILD)/settings/SYNTHESIS.tcl $(KIT_VIEWS)
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	rm -rf $(BUILD)/synth/stages
+	$(FLOW_ENV) SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
+
+# EQUIVALENCE
+
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+$(BUILD)/equiv/pass: $(BUILD)/$(LAST_STAGE).odb tools/equiv_netlist.tcl tools/equiv_job.yaml
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	$(FLOW_ENV) STAGE=equiv EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v STAGE_ODB=$(BUILD)/$(LAST_STAGE).odb \
+		$(PNR_RUN) tools/equiv_netlist.tcl 2>&1 | tee $(LOGS)/equiv_netlist.log
+	$(SYNTH_RUN) ref --top $(DESIGN) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/findings.txt \
+		$(RTL_FILES) 2>&1 | tee $(LOGS)/equiv_reference.log
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	libs=$$(for lib in $(SLOW_LIB) $(SRAM_LIBS); do printf "'%s', " "$$(realpath $$lib)"; done); \
+		sed "s|@LIBERTY@|$${libs%, }|" tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee $(realpath $(LOGS))/equiv.log
+	touch $@
+
+# VERSIONS
+
+tool-versions:
+	@for tool in $(TOOL_VERSIONS); do $$tool --version; done
