@@ -131,7 +131,8 @@ address    name                access  reset         fields
 0x800      ``TRACE[0..511]``   RW      (none)        trace entries, word i at 0x800 + 4i
 =========  ==================  ======  ============  =================================================================
 
-RC counters wrap at 2^32 and are cleared by any write. A write and a count in the same cycle leave zero.
+RC counters wrap at 2^32. A write to a counter clears it, whatever the data, and a read leaves it
+unchanged. A write and a count in the same cycle leave zero.
 Unwritten fields read as zero. A ``TRACE_LENGTH`` of 0 is played as 1, and a value above 512 as 512.
 ``ticks`` are 128 core cycles (1.6384 us).
 
@@ -170,8 +171,15 @@ no acknowledge within 256 ``ahb_hclk`` cycles                      ERROR
 
 ERROR takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with both
 high. A served access holds ``ahb_hreadyout`` low for its wait states. Write data are taken in the first
-data-phase cycle. An address phase that arrives in the first cycle after ``ahb_hresetn`` rises is
-captured and served, after a wait of up to 3 cycles while the slave's synchronizers refill.
+data-phase cycle. ``ahb_hrdata`` keeps the last read data during writes and ERROR responses. An address
+phase that arrives in the first cycle after ``ahb_hresetn`` rises is captured and served, after three wait
+cycles while the slave's synchronizers refill.
+
+The time-out counts data-phase cycles. If no acknowledge has arrived by the end of the 256th, the next two
+cycles carry the ERROR. A timed-out access keeps its place: it raises its request once an earlier
+acknowledge has fallen, and holds it until its own acknowledge returns. While core-ready is low the slave
+withdraws its request, and the core side starts no access before initialization ends, so an access that
+meets a core reset is never carried out.
 
 A write that timed out is still carried out if ``core_clk`` resumes without a core reset, and its
 handshake then becomes idle again.

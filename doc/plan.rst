@@ -72,7 +72,10 @@ Minimum lengths:
   far longer than the fabric side takes to see it (3 ``ahb_hclk`` cycles).
 * ``ahb_hresetn`` low for at least 2 ``ahb_hclk`` cycles. The request falls at assertion. After the
   release the fabric side waits 3 cycles for its synchronizers to refill, and then for the acknowledge to be
-  low, before it raises a new request, so a short reset never leaves the core side waiting.
+  low, before it raises a new request, so a short reset never leaves the core side waiting. The core side
+  drops the acknowledge of a withdrawn request within 4 ``core_clk`` cycles, which the 3-cycle wait covers
+  while the ``core_clk`` period is below 1.25 ``ahb_hclk`` periods (25 ns at 50 MHz). A slower core clock
+  is outside this specification.
 
 Initialization
 ~~~~~~~~~~~~~~
