@@ -233,8 +233,8 @@ module codel_unit #(
     if (phase == P0) begin
       past_first <= !first_difference[20];
       past_drop <= !drop_difference[20];
-      clamp_first <= copy_word1.first_above_valid && too_old(now, copy_word1.first_above, limit);
-      clamp_drop <= too_old(now, copy_word0.drop_next, limit);
+      clamp_first <= copy_word1.first_above_valid && !first_difference[20] && (first_difference[19:0] > limit);
+      clamp_drop <= !drop_difference[20] && (drop_difference[19:0] > limit);
 
       // Only a dropping flow advances an old drop-next, which can stay too old after the step.
       if (!copy_word0.dropping || drop_gap <= 0)

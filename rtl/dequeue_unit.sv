@@ -194,6 +194,9 @@ module dequeue_unit #(
   assign next_link = (link_write && (link_addr == served_entry)) ? link_data : head_link;
 
   // DEQUEUE WRITE AND PUSH (s+6)
+  logic [9:0]  write_backlog;
+  logic [19:0] write_deficit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dequeue_write <= 1'b0;
@@ -209,10 +212,13 @@ module dequeue_unit #(
       dequeue_write_addr <= commit_flow;
       dequeue_write_word0 <= commit_served ? {next_link[22:9], next_link[8:0], copy_tail}
                                            : {copy_head_length, copy_head, copy_tail};
-      dequeue_write_word1 <= {2'b00, copy_backlog - {9'd0, commit_served}, drop ? refund_deficit : commit_deficit};
+      write_backlog <= copy_backlog - {9'd0, commit_served};
+      write_deficit <= drop ? refund_deficit : commit_deficit;
       push_entry <= served_entry;
     end
   end
+
+  assign dequeue_write_word1 = {2'b00, write_backlog, write_deficit};
 
   // OUTPUT AND REPORT BUFFERS
   result_buffer #(

@@ -193,11 +193,17 @@ module enqueue_unit #(
       link_write <= flow_write && held_descriptors;
   end
 
+  logic [13:0] link_length;
+  logic [8:0]  link_entry;
+
   always_ff @(posedge clk) begin
     if (flow_write) begin
       link_addr <= base_word0[8:0];
-      link_data <= {9'd0, stage_length, stage_entry};
+      link_length <= stage_length;
+      link_entry <= stage_entry;
     end
   end
+
+  assign link_data = {9'd0, link_length, link_entry};
 
 endmodule
