@@ -112,11 +112,13 @@ module dequeue_unit #(
   assign flow_deficit = previous_forward ? dequeue_write_word1[19:0] : flow_read_word1[19:0];
   assign flow_backlog = previous_forward ? dequeue_write_word1[29:20] : flow_read_word1[29:20];
 
+  // The head read issues in the cycle after the flow capture, so its address passes the forwarding
+  // multiplexer on the way to the macro.
   assign head_addr = read_head;
 
   // COPY UNTIL THE DEQUEUE WRITE
-  // An enqueue accepted just before the search writes the flow in s+4, and its tail, head and count
-  // replace the copy so that the dequeue write keeps them.
+  // An enqueue accepted just before the search writes the flow in s+4, and its tail, head, head length
+  // and count replace the copy so that the dequeue write keeps them.
   logic [8:0]  copy_tail;
   logic [8:0]  copy_head;
   logic [13:0] copy_head_length;
