@@ -60,7 +60,7 @@ bits     field
 15:0     buffer handle
 29:16    length in bytes, 1 to 16383
 31:30    ECN codepoint (00 not ECN-capable, 01 and 10 ECN-capable, 11 CE)
-40:32    flow; the low 8 bits select the queue at 256 flows, and the upper bits are ignored
+40:32    flow, selecting one of the 512 queues
 63:41    metadata
 =======  ==================================================================================
 
@@ -74,7 +74,7 @@ Report word
 bits     field
 =======  ==================================================================================
 15:0     buffer handle of the descriptor
-24:16    flow (upper bits zero)
+24:16    flow
 29:25    zero
 30       mark: the descriptor was delivered with ECN set to 11
 31       drop: the descriptor was dropped, and its buffer can be freed
@@ -87,7 +87,7 @@ Descriptor and report handshakes
 
 A transfer takes place in a cycle in which valid and ready are both high. ``enq_ready`` is high only in
 P3 cycles, once initialization has ended, while the store has a free entry, and never while the core is in
-reset. It is first high in cycle ``FLOWS`` + 3 after the core reset, that is cycle 259 at 256 flows. An
+reset. It is first high in cycle ``FLOWS`` + 3 after the core reset, that is cycle 515 at 512 flows. An
 ``enq_desc`` that is offered while ``enq_ready`` is low is not taken, and ``enq_valid`` may be withdrawn.
 
 ``deq_valid`` and ``rpt_valid`` stay high, with their data held, until the transfer. Each port has a
@@ -115,7 +115,7 @@ addresses are served. Reads of unused addresses below 0x800 return zero and writ
 =========  ==================  ======  ============  =================================================================
 address    name                access  reset         fields
 =========  ==================  ======  ============  =================================================================
-0x000      ``ID``              RO      0x47540100    bits 31:16 0x4754, bits 15:0 ``FLOWS``
+0x000      ``ID``              RO      0x47540200    bits 31:16 0x4754, bits 15:0 ``FLOWS``
 0x004      ``CONTROL``         RW      0x00000007    bit 0 ``codel_enable``, bit 1 ``ecn_enable``, bit 2 ``fq_enable``,
                                                      bit 3 ``shaper_enable``
 0x008      ``QUANTUM``         RW      1514          bits 13:0 bytes added by a refill, 1 to 16383

@@ -14,14 +14,16 @@ interface), and the floorplan and power grid derivations are in Gulbene-TM floor
 Sizes
 -----
 
-The flow count is the parameter ``FLOWS`` (a power of two from 128 to 512). We set it to 256 after the
-trial synthesis, whose cell counts are recorded in the run table. ``FLOW_BITS`` is log2(``FLOWS``).
+The flow count is the parameter ``FLOWS`` (a power of two from 128 to 512). The trial synthesis gave
+13,953 cells at 128 flows, 19,117 at 256 and 30,529 at 512 (runs/trial_flows.rst), so we set it to 512,
+the value nearest the planned 36,000 cells. ``FLOW_BITS`` is log2(``FLOWS``). Above 256 flows the flow and
+CoDel memories take the 512-word macro, so all nine macros are the same.
 
 =====================  ==========  ===================================================
 quantity               value       source
 =====================  ==========  ===================================================
 stored descriptors     512         four 512x32 macros side by side
-flows                  256         ``FLOWS``
+flows                  512         ``FLOWS``
 core clock             78.125 MHz  12.8 ns, half the 10GBASE-R reference
 slot                   4 cycles    51.2 ns, one accept and one decision
 line rate              19.53 M/s   one descriptor per slot, above 14.88 M/s for 64-byte frames
@@ -108,10 +110,10 @@ instance                       macro                                   contents
 ``u_desc_mem1``                sky130_sram_2kbyte_1rw1r_32x512_8       descriptor bits 63:32
 ``u_desc_mem2``                sky130_sram_2kbyte_1rw1r_32x512_8       enqueue timestamp
 ``u_desc_mem3``                sky130_sram_2kbyte_1rw1r_32x512_8       link word
-``u_flow_mem0``                sky130_sram_1kbyte_1rw1r_32x256_8       flow word 0
-``u_flow_mem1``                sky130_sram_1kbyte_1rw1r_32x256_8       flow word 1
-``u_codel_mem0``               sky130_sram_1kbyte_1rw1r_32x256_8       CoDel word 0
-``u_codel_mem1``               sky130_sram_1kbyte_1rw1r_32x256_8       CoDel word 1
+``u_flow_mem0``                sky130_sram_2kbyte_1rw1r_32x512_8       flow word 0
+``u_flow_mem1``                sky130_sram_2kbyte_1rw1r_32x512_8       flow word 1
+``u_codel_mem0``               sky130_sram_2kbyte_1rw1r_32x512_8       CoDel word 0
+``u_codel_mem1``               sky130_sram_2kbyte_1rw1r_32x512_8       CoDel word 1
 ``u_trace_mem``                sky130_sram_2kbyte_1rw1r_32x512_8       capacity trace
 =============================  ======================================  ==========================================
 
@@ -214,7 +216,7 @@ s+3      P3     Commit: refill and charge the deficit, update the vectors and po
 s+4      P0     Head entry captured.
 s+5      P1     Sojourn time and CoDel verdict. The output or report buffer is loaded, a drop is refunded.
 s+6      P2     Dequeue write of f. Free-list push of the served entry.
-s+7      P3     CoDel write-back of f.
+s+7      P3     CoDel write-back of f, if a descriptor was served.
 =======  =====  ===============================================================================================
 
 Dequeue write fields: tail is kept, backlog falls by one if a descriptor was served, the deficit is the
@@ -235,7 +237,8 @@ cases, each with a directed test:
 * An enqueue accepted in the P3 before a search (e = s-1). Its backlogged bit is set at the end of s, too
   late for that search, so the search cannot choose the flow for it. The commit counts it as pending, so a
   commit that takes the last stored descriptor keeps the backlogged bit. The enqueue write in s+4 reaches
-  the decision's copy, whose write in s+6 keeps the newer tail and count.
+  the decision's copy, whose write in s+6 keeps the newer tail, head, head length and count. The head
+  matters for a refill decision on a flow in debt that an enqueue has just filled.
 * The enqueue read (P2) in the cycle of a dequeue write (P2) to the same flow. The macro's result is not
   defined, so the write data are used.
 * A link written to the entry that is being read as the head. The link of e+6 (P1) can fall in s+5, after
@@ -339,27 +342,30 @@ row   TABLE[row][0..15]
 1     46340 44957 43690 42525 41448 40449 39519 38650 37837 37072 36352 35673 35030 34421 33842 33292
 ====  =====================================================================================================
 
-The multiply is off the output path and takes two cycles (s+5 and s+6).
+For a count below 16 the bits below the leading one are left-aligned and filled with zeros (count 3 gives
+m = 8 and R = 37837). The multiply is off the output path and takes two cycles (s+5 and s+6). The clamp
+of the write-back applies to the final drop-next, with the time of s+5.
 
 Scrub and time range
 ~~~~~~~~~~~~~~~~~~~~
 
 CoDel state lasts while a flow is idle, so the time since drop-next or first-above has no bound. In each
 slot the scrub reads one flow's CoDel state (P3) and writes it back in the next P1, visiting the flows in
-order, so each flow is visited every 4 x ``FLOWS`` cycles (8 ticks at 256 flows). A drop-next time, or a
+order, so each flow is visited every 4 x ``FLOWS`` cycles (16 ticks at 512 flows). A drop-next time, or a
 valid first-above time, that lies more than 16 intervals before now is set to exactly 16 intervals before
 now. The decision write-back applies the same clamp.
 
 A clamped time is still in the past and still at least 16 intervals old, so no comparison above changes.
-Every stored time then lies between now - (16 I + 8) ticks and now + I, and the 21-bit difference stays
-exact when 2 x 16 I + 8 <= 2^21, that is for I <= 65535 ticks (107.4 ms). The interval register is 16 bits
-wide for that reason. A scrub pass is 16 ticks at 512 flows, which still fits.
+Every stored time then lies between now - (16 I + 16) ticks and now + I, and the 21-bit difference
+stays exact when 2 x 16 I + 16 <= 2^21, that is for I <= 65535 ticks (107.4 ms). The interval register is
+16 bits wide for that reason.
 
 Shaper
 ------
 
 The shaper holds a byte credit in units of 1/256 byte, cleared while the shaper is disabled. When
-``shaper_enable`` rises, playback starts at trace entry 0 with zero credit. In each P3 cycle the current
+``shaper_enable`` rises, playback starts at trace entry 0 with zero credit, from the first P3 after entry 0
+has been read. In each P3 cycle the current
 entry's rate is added, the credit is limited to the burst register (in bytes), and then a commit's charge is
 subtracted. A drop's refund is added in s+5 without the limit. Entry i supplies its rate for
 (duration + 1) x 16 consecutive slots, and the entries repeat from 0 after ``trace_length`` entries. The
@@ -412,7 +418,7 @@ cycle. A north input has 7.9 ns inside the block after its 4.5 ns budget, and a 
 11 ns at 20 ns with 0.6 ns of uncertainty. Every output is driven from a flop and no input reaches an output
 through logic alone, because 11 ns in plus 11 ns out exceeds the fabric period. A macro read has the half
 cycle after the falling edge, about 5.3 ns after the macro's own delay and derate, which the capture flop
-beside the macro meets. The macros have a typical view only, so that figure is an estimate. The 256-bit
+beside the macro meets. The macros have a typical view only, so that figure is an estimate. The 512-bit
 search is one cycle, built as a two-level priority tree.
 
 Scan and clock gating

@@ -1,6 +1,6 @@
 // Bottleneck queue manager and FQ-CoDel scheduler of one emulator direction.
 module gulbene_tm #(
-  parameter int FLOWS = 256
+  parameter int FLOWS = 512
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -219,7 +219,7 @@ module gulbene_tm #(
     .read_data    (link_read_data)
   );
 
-  // FLOW MEMORIES
+  // FLOW MEMORY PORTS
   // Port 0 takes the enqueue write in P0 and the dequeue write in P2, port 1 the decision read
   // in P1 and the enqueue read in P2.
   logic                 flow_memory_write;
@@ -236,46 +236,89 @@ module gulbene_tm #(
   assign flow_memory_read = decision_read || enqueue_read;
   assign flow_memory_read_addr = decision_read ? decision_flow : enqueue_read_addr;
 
-  sram_256x32 u_flow_mem0 (
-    .clk          (clk),
-    .write_enable (flow_memory_write),
-    .write_addr   (flow_memory_write_addr),
-    .write_data   (flow_memory_write_word0),
-    .read_enable  (flow_memory_read),
-    .read_addr    (flow_memory_read_addr),
-    .read_data    (flow_read_word0)
-  );
+  // FLOW AND CODEL MEMORIES
+  // Above 256 flows the per-flow memories take the 512-word macro.
+  if (FLOWS > 256) begin : g_flow_store
+    sram_512x32 u_flow_mem0 (
+      .clk          (clk),
+      .write_enable (flow_memory_write),
+      .write_addr   (flow_memory_write_addr),
+      .write_data   (flow_memory_write_word0),
+      .read_enable  (flow_memory_read),
+      .read_addr    (flow_memory_read_addr),
+      .read_data    (flow_read_word0)
+    );
 
-  sram_256x32 u_flow_mem1 (
-    .clk          (clk),
-    .write_enable (flow_memory_write),
-    .write_addr   (flow_memory_write_addr),
-    .write_data   (flow_memory_write_word1),
-    .read_enable  (flow_memory_read),
-    .read_addr    (flow_memory_read_addr),
-    .read_data    (flow_read_word1)
-  );
+    sram_512x32 u_flow_mem1 (
+      .clk          (clk),
+      .write_enable (flow_memory_write),
+      .write_addr   (flow_memory_write_addr),
+      .write_data   (flow_memory_write_word1),
+      .read_enable  (flow_memory_read),
+      .read_addr    (flow_memory_read_addr),
+      .read_data    (flow_read_word1)
+    );
 
-  // CODEL MEMORIES
-  sram_256x32 u_codel_mem0 (
-    .clk          (clk),
-    .write_enable (codel_write),
-    .write_addr   (codel_write_addr),
-    .write_data   (codel_write_word0),
-    .read_enable  (codel_read),
-    .read_addr    (codel_read_addr),
-    .read_data    (codel_read_word0)
-  );
+    sram_512x32 u_codel_mem0 (
+      .clk          (clk),
+      .write_enable (codel_write),
+      .write_addr   (codel_write_addr),
+      .write_data   (codel_write_word0),
+      .read_enable  (codel_read),
+      .read_addr    (codel_read_addr),
+      .read_data    (codel_read_word0)
+    );
 
-  sram_256x32 u_codel_mem1 (
-    .clk          (clk),
-    .write_enable (codel_write),
-    .write_addr   (codel_write_addr),
-    .write_data   (codel_write_word1),
-    .read_enable  (codel_read),
-    .read_addr    (codel_read_addr),
-    .read_data    (codel_read_word1)
-  );
+    sram_512x32 u_codel_mem1 (
+      .clk          (clk),
+      .write_enable (codel_write),
+      .write_addr   (codel_write_addr),
+      .write_data   (codel_write_word1),
+      .read_enable  (codel_read),
+      .read_addr    (codel_read_addr),
+      .read_data    (codel_read_word1)
+    );
+  end else begin : g_flow_store
+    sram_256x32 u_flow_mem0 (
+      .clk          (clk),
+      .write_enable (flow_memory_write),
+      .write_addr   (8'(flow_memory_write_addr)),
+      .write_data   (flow_memory_write_word0),
+      .read_enable  (flow_memory_read),
+      .read_addr    (8'(flow_memory_read_addr)),
+      .read_data    (flow_read_word0)
+    );
+
+    sram_256x32 u_flow_mem1 (
+      .clk          (clk),
+      .write_enable (flow_memory_write),
+      .write_addr   (8'(flow_memory_write_addr)),
+      .write_data   (flow_memory_write_word1),
+      .read_enable  (flow_memory_read),
+      .read_addr    (8'(flow_memory_read_addr)),
+      .read_data    (flow_read_word1)
+    );
+
+    sram_256x32 u_codel_mem0 (
+      .clk          (clk),
+      .write_enable (codel_write),
+      .write_addr   (8'(codel_write_addr)),
+      .write_data   (codel_write_word0),
+      .read_enable  (codel_read),
+      .read_addr    (8'(codel_read_addr)),
+      .read_data    (codel_read_word0)
+    );
+
+    sram_256x32 u_codel_mem1 (
+      .clk          (clk),
+      .write_enable (codel_write),
+      .write_addr   (8'(codel_write_addr)),
+      .write_data   (codel_write_word1),
+      .read_enable  (codel_read),
+      .read_addr    (8'(codel_read_addr)),
+      .read_data    (codel_read_word1)
+    );
+  end
 
   // TRACE MEMORY
   // The shaper reads in P0 and register accesses read in P2.
