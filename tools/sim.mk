@@ -9,14 +9,16 @@ SIM_THREADS ?= 4
 
 sim_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1))
 
-# Each run leaves its log, and a summary line gives its time and result.
+# Each run leaves its log, and a summary line gives its time and result. Verilator's closing report lines
+# begin with a dash and are left out of the check of the last line.
 define sim_run_all
 	@mkdir -p $(SIM_DIR)/$(1)
 	@rm -f $(SIM_DIR)/$(1)/summary.txt
 	@$(foreach run,$(SIM_RUNS),start=$$(date +%s.%N); \
 		$(2) $(call sim_plusargs,$(run)) $(SIM_PERIOD) > $(SIM_DIR)/$(1)/$(run).log 2>&1 || true; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		if [ "$$(tail -n 1 $(SIM_DIR)/$(1)/$(run).log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$(1)/$(run).log; \
+		if [ "$$(grep -v '^- ' $(SIM_DIR)/$(1)/$(run).log | tail -n 1)" = "BENCH PASS" ] && \
+			! grep -q "BENCH FAIL" $(SIM_DIR)/$(1)/$(run).log; \
 		then result=pass; else result=FAIL; fi; \
 		printf "%-10s %-10s %7.2f s  %s\n" $(1) $(run) $$seconds $$result | tee -a $(SIM_DIR)/$(1)/summary.txt;)
 	@passed=$$(grep -c ' pass$$' $(SIM_DIR)/$(1)/summary.txt || true); \
