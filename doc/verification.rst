@@ -143,6 +143,7 @@ Directed cases
   leave per 1000 slots.
 * A non-ECN flow that CoDel drops against an ECN flow that it marks, first with mixed lengths and then with
   quantum and all lengths at 1514. Delivered bytes agree within three quanta.
+* 200 descriptors of lengths 0 and 64 on three flows with a quantum of 64, against the model.
 * A flow of 9000-byte descriptors against a quantum of 1514, each enqueued just after the previous one
   left, beside a backlogged flow of 1514-byte descriptors. The debt is kept, and delivered bytes agree
   within 9000 plus a quantum.
@@ -154,6 +155,8 @@ Directed cases
 * ECN disabled, where every signal is a drop, and CoDel disabled, where no descriptor is signalled.
 * One flow in one dropping episode at interval 16 ticks. The ticks between consecutive drops equal the
   control-law step for counts 1 to 11.
+* One ECN flow marked continuously for 72,000 cycles at interval 8 ticks, so that the count saturates at
+  1023, where the control-law step is zero.
 * A flow whose last sojourn was below target, idle for 300 ticks (over 16 intervals), whose next descriptor
   is held above target. It is not dropped, because a fresh interval wait starts.
 * The same after a flow that emptied while dropping above target.
@@ -208,8 +211,12 @@ Ten phases of 5000 slots, each from an idle block with a random quantum, enables
 interval (8 to 96 ticks), set of 1 to 512 flows and length distribution (including lengths of 0 and 16383).
 Offered load, ready probabilities and hold periods of both output ports change every few hundred slots, and
 ``enq_valid`` is withdrawn at random while ``enq_ready`` is low. The quantum is raised to 1514 where long
-descriptors against a small quantum over many flows would take too long to drain. Besides the two seeds of
-the bench list, seeds 1 to 120 were run once and passed.
+descriptors against a small quantum over many flows would take too long to drain.
+
+A last phase of 5000 slots changes ``QUANTUM``, ``CONTROL`` (the shaper included, with a two-entry trace),
+``TARGET`` and ``INTERVAL`` during traffic. The model is off from there on, and the scoreboard checks order,
+conservation and the counters after the drain. Besides the two seeds of the bench list, seeds 1 to 120 were
+run once and passed.
 
 Limits
 ------
