@@ -62,42 +62,42 @@ for one run on the development machine.
    * - ``latency``
      - idle and loaded port-to-port timing against fixed cycle counts
      - 0.2 s
-     - 0.01 s
+     - 0.02 s
    * - ``hazards``
      - every forwarding case and pipeline hazard of the plan, against the model
-     - 0.6 s
-     - 0.4 s
+     - 0.5 s
+     - 0.8 s
    * - ``fairness``
      - DRR shares, debt and refunds, against the model and by delivered bytes
-     - 0.7 s
      - 0.6 s
+     - 0.7 s
    * - ``codel``
      - marking, dropping, control-law spacing and idle flows, against the model
-     - 0.8 s
-     - 0.8 s
+     - 0.6 s
+     - 1.3 s
    * - ``shaper``
      - exact shaper phase, pacing at 10 Mb/s and trace playback
-     - 0.5 s
-     - 1.2 s
+     - 0.6 s
+     - 1.3 s
    * - ``registers``
      - register map, AHB-Lite responses, counters, stopped core clock
      - 0.2 s
      - 0.04 s
    * - ``resets``
      - each reset alone and together, in traffic and in register accesses
-     - 0.5 s
+     - 0.4 s
      - 0.2 s
    * - ``workload``
      - sustained line rate with 64-byte descriptors
+     - 0.4 s
      - 0.5 s
-     - 0.3 s
    * - ``random`` (seeds 1 and 2)
      - random configurations and traffic with random backpressure, against the model
-     - 1.0 s, 1.1 s
-     - 1.6 s, 1.3 s
+     - 1.0 s, 1.3 s
+     - 3.0 s, 2.5 s
 
-All ten runs pass in both simulators with the RTL of this revision. The commands are in the simulation make
-include described in ``tools/``.
+All ten runs pass in both simulators with the RTL of this revision, in about 6 s and 10 s in all. The
+commands are in the simulation make include described in ``tools/``.
 
 Directed cases
 --------------
