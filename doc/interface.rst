@@ -90,7 +90,8 @@ P3 cycles, once initialization has ended, while the store has a free entry, and 
 reset. It is first high in cycle ``FLOWS`` + 3 after the core reset, that is cycle 515 at 512 flows. An
 ``enq_desc`` that is offered while ``enq_ready`` is low is not taken, and ``enq_valid`` may be withdrawn.
 
-``deq_valid`` and ``rpt_valid`` stay high, with their data held, until the transfer. Each port has a
+``deq_valid`` and ``rpt_valid`` stay high, with their data held, until the transfer. While valid is low,
+``deq_desc`` and ``rpt_data`` hold the last word transferred, and are undefined before the first. Each port has a
 four-entry buffer inside the block, and the scheduler makes no decision whose result could find its buffer
 full, so backpressure on either port stops decisions and never drops a result.
 

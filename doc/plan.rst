@@ -355,7 +355,10 @@ order, so each flow is visited every 4 x ``FLOWS`` cycles (16 ticks at 512 flows
 valid first-above time, that lies more than 16 intervals before now is set to exactly 16 intervals before
 now. The decision write-back applies the same clamp.
 
-A clamped time is still in the past and still at least 16 intervals old, so no comparison above changes.
+A clamped time is still in the past and still at least 16 intervals old, so no comparison made at that
+time changes. A dropping flow whose drop-next has fallen more than 16 intervals behind continues its
+schedule from the clamped time, so it catches up sooner than an unclamped schedule would. The clamp is
+part of this specification.
 Every stored time then lies between now - (16 I + 16) ticks and now + I, and the 21-bit difference
 stays exact when 2 x 16 I + 16 <= 2^21, that is for I <= 65535 ticks (107.4 ms). The interval register is
 16 bits wide for that reason.
