@@ -32,7 +32,8 @@ the first ``enq_ready``, which is cycle ``FLOWS`` + 3 (515).
 
 The model is exact while the shaper is off and the registers change only with the block idle. The shaper is
 also modelled exactly for a one-entry trace once the credit has reached the burst limit, because its state
-is then known from the ports. Elsewhere the bench checks properties only (see below).
+is then known from the ports. Elsewhere the bench checks properties only (see below). The scrub clamp case of
+the ``codel`` run is one of these, because there the verdicts depend on when the scrub visited the flow.
 
 Scoreboard
 ----------
@@ -42,6 +43,9 @@ that each descriptor leaves once, by ``deq_desc`` or by a drop report, that a fl
 and its drop reports each keep the order of acceptance, that a descriptor leaves unchanged apart from an ECN
 change from 01 or 10 to 11, that such a change comes with one mark report, and that report words are well
 formed. After a run drains, the four statistics counters are compared with the scoreboard's counts.
+
+In every cycle of every run, ``deq_desc`` and ``rpt_data`` must hold the last word transferred while their
+valid is low. The check starts with the first transfer after each core reset.
 
 Runs
 ----
@@ -64,39 +68,39 @@ for one run on the development machine.
      - 0.2 s
      - 0.02 s
    * - ``hazards``
-     - every forwarding case and pipeline hazard of the plan, against the model
-     - 0.5 s
+     - every forwarding case and pipeline hazard of the plan, search order and old mask, against the model
+     - 0.7 s
      - 0.8 s
    * - ``fairness``
      - DRR shares, debt and refunds, against the model and by delivered bytes
-     - 0.6 s
+     - 0.8 s
      - 0.7 s
    * - ``codel``
-     - marking, dropping, control-law spacing and idle flows, against the model
-     - 0.6 s
+     - marking, dropping, control-law spacing and idle flows, against the model, and the scrub clamp
      - 1.3 s
+     - 1.8 s
    * - ``shaper``
-     - exact shaper phase, pacing at 10 Mb/s and trace playback
+     - exact shaper phase, pacing at 10 Mb/s, trace playback and entry length
      - 0.6 s
-     - 1.3 s
+     - 1.2 s
    * - ``registers``
      - register map, AHB-Lite responses, counters, stopped core clock
      - 0.2 s
-     - 0.04 s
+     - 0.05 s
    * - ``resets``
      - each reset alone and together, in traffic and in register accesses
-     - 0.4 s
+     - 0.5 s
      - 0.2 s
    * - ``workload``
      - sustained line rate with 64-byte descriptors
-     - 0.4 s
-     - 0.5 s
+     - 0.6 s
+     - 0.3 s
    * - ``random`` (seeds 1 and 2)
      - random configurations and traffic with random backpressure, against the model
-     - 1.0 s, 1.3 s
-     - 3.0 s, 2.5 s
+     - 1.4 s, 1.4 s
+     - 2.1 s, 2.4 s
 
-All ten runs pass in both simulators with the RTL of this revision, in about 6 s and 10 s in all. The
+All ten runs pass in both simulators with the RTL of this revision, in about 8 s and 10 s in all. The
 commands are in the simulation make include described in ``tools/``.
 
 Directed cases
@@ -124,6 +128,12 @@ Directed cases
   refunds and marks fall in every position.
 * A flow that keeps its turn holds its pointer against a flow that arrives between the pointer's old place
   and the flow, for the new mask and the old mask.
+* Search order from a pointer in the middle of a group: one descriptor for each of the 512 flows waits behind
+  the held output, and the search then goes once around from new pointer 264 (``fq_enable`` high) and from
+  old pointer 392 (``fq_enable`` low), with candidates on both sides of the pointer.
+* Flows 0 to 298 empty with credit and stay in the old mask while flow 301 takes old decisions at the old
+  pointer, which passes none of them. They return while flow 301 is in its turn and wait for the old
+  pointer, instead of being served as new flows.
 * The store filled to 512 with both output ports held, ``enq_ready`` then low, and entries freed and taken
   again in the same slot when the ports are released. ``STATUS`` reads 512 when full and 0 when empty.
 * One flow served in every slot for 3000 slots with CoDel at target 1 tick and interval 4 ticks, while its
@@ -160,6 +170,11 @@ Directed cases
 * A flow whose last sojourn was below target, idle for 300 ticks (over 16 intervals), whose next descriptor
   is held above target. It is not dropped, because a fresh interval wait starts.
 * The same after a flow that emptied while dropping above target.
+* Scrub clamp: a flow that has just started dropping at interval 48 ticks is held for 18 intervals and 24
+  ticks, so that its drop-next time is more than 16 intervals old. After the release it is marked in every
+  slot until the control law catches up with now. The scrub visits the flow every 16 ticks, so the run of
+  marks must lie between the runs computed for a scrub clamp at the decision and 17 ticks before it (94 to
+  98). Without any scrub clamp the run would be 102. The model is off from here on.
 
 ``shaper``
 
@@ -170,6 +185,9 @@ Directed cases
 * Playback of three entries of different rates and durations. Delivered bytes over 40 trace periods agree
   with the trace within one period, and ``STATUS`` shows entries 0 to 2 and no other. A ``TRACE_LENGTH`` of
   0 plays entry 0 alone and reads back as 0.
+* Entry length: entry 0 adds 64 bytes a slot and entry 1 nothing, each for 16 slots, with CoDel off and one
+  backlogged flow. The credit is zero at the start of every trace period, so every burst carries exactly
+  16 descriptors and consecutive bursts start exactly 128 cycles apart.
 
 ``registers``
 
@@ -177,12 +195,18 @@ Directed cases
   addresses below 0x800, and read-back of 24 trace entries including the first and last.
 * Write data changed after the first data-phase cycle, ERROR for every wrong size and misaligned address
   with nothing written, zero-wait OKAY for IDLE and BUSY, and no transfer for an address phase with
-  ``ahb_hready`` low. ``ahb_hrdata`` holds the last read data through writes and ERROR responses.
+  ``ahb_hready`` low. ``ahb_hrdata`` holds the last read data in every data-phase cycle of a write and in
+  both cycles of every ERROR response, in all runs.
 * Counters against traffic with drops and marks, a clear of one counter leaving the others, and a clear
   during traffic, which leaves a count between the accepts after the write's completion and after its start.
 * ``core_clk`` stopped with core-ready high: a write ends with ERROR after 256 data-phase cycles, the next
   accesses end with ERROR, and after the clock resumes the write has taken effect.
-* A write and a read as NONSEQ in the first cycle after ``ahb_hresetn`` rises, both served.
+* The same with a read of ``TARGET``. The read is carried out when the clock resumes, and ``ahb_hrdata``
+  keeps the ``ID`` value read before it through the following writes and ERROR responses.
+* A write and a read as NONSEQ in the first cycle after ``ahb_hresetn`` rises, both served. Each takes
+  exactly two wait cycles more than the same access started two cycles later in the 1280 ns period that
+  both clocks and the slot phase repeat in. Its request rises after the three refill cycles, and so meets
+  the core at the same phase as the reference access, whose request rises after one data-phase cycle.
 
 ``resets``
 
@@ -218,6 +242,9 @@ A last phase of 5000 slots changes ``QUANTUM``, ``CONTROL`` (the shaper included
 conservation and the counters after the drain. Besides the two seeds of the bench list, seeds 1 to 120 were
 run once and passed.
 
+The random draws that make up one descriptor are taken in separate statements, because simulators evaluate
+the arguments of a call in different orders. Both simulators therefore see the same traffic for a seed.
+
 Limits
 ------
 
@@ -228,4 +255,18 @@ Limits
 * The re-entry rule of the change order is not enabled in the model, which sets the count to 1 on entry
   like the base design. The model has a switch for it.
 * A ``TRACE_LENGTH`` above 512 is checked only for its read-back, not for playback of 512 entries.
-* The crossing latency of a register access is not checked beyond the time-out and the ERROR rules.
+* The crossing latency of a register access is not checked beyond the time-out, the ERROR rules and the
+  refill cycles after the fabric reset.
+* A counter write and a count in the same core cycle are not placed exactly, because the ports don't show
+  the core cycle in which a register write lands. The clear during traffic is checked within bounds only.
+* Four changes that a sign-off mutant run drew can't be seen at any port, so no test can catch them:
+
+  - ``codel_unit``: ``past_first`` loaded in every cycle instead of only in P0. Its only reader is the
+    verdict in P1, which sees the value of P0 either way.
+  - ``codel_unit``: ``scrub_visit`` inverted at its output, which also feeds its own hold path. The flop
+    then toggles outside P3, and its only reader, in P1, sees the value loaded in P3 again.
+  - ``dequeue_unit``: ``push_entry`` loaded in every cycle except P1 with a commit. It still holds the
+    served entry in the P2 of its push, and otherwise only drives the link memory's write address while
+    that port is idle.
+  - ``scheduler``: the P0 branch of the ``old_mask`` update taken in P1 and P2 as well. It acts only with
+    ``mark_valid``, which is high in P0 cycles alone, since an accept happens only in P3.
