@@ -1,0 +1,115 @@
+# DESIGN
+
+set design_top gulbene_tm
+set func_sdc constraints/gulbene_tm.func.sdc
+set shift_sdc constraints/gulbene_tm.shift.sdc
+set threads 8
+
+# SYNTHESIS
+
+# Enable flops have no sdf* scan twin and latches are not wanted. The RTL instantiates its own sdlclkp clock gates,
+# and the scan flops come from the swap after the floorplan.
+set synth_dont_use {
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dl*
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__clkdlybuf4s*
+}
+set synth_reset_inputs {core_rst_n ahb_hresetn}
+set synth_effort medium
+
+# FLOORPLAN
+
+set core_utilization 0.45           ;# cell area of the netlist plus macro area, over the core
+set core_aspect 1.4                 ;# width over height, long side north
+set core_margin 10.0                ;# die edge to core edge, um
+set site_name unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Macros are found by instance name among the SRAM masters. With FLOWS above 256 the flow and CoDel tables are
+# 512x32 macros like the descriptor words.
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set desc_pattern {u_desc_mem*/u_sram}
+set flow_pattern {*u_flow_mem*/u_sram}
+set codel_pattern {*u_codel_mem*/u_sram}
+set trace_pattern {u_trace_mem/u_sram}
+
+# Macro tops sit 0.8 um above a multiple of 6.9 um, the grid on which the SRAM pins routed cleanly.
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+
+# Channel widths in um, from the net counts in the floorplan document. Four macro columns span the core, and the
+# two edge channels take what the outline leaves beside them.
+set north_band 200.0                ;# north core edge to the tops of the upper macro rows
+set desc_spine 60.0                 ;# between the descriptor columns
+set group_channel 60.0              ;# between the descriptor group and the flow and CoDel tables
+set table_spine 60.0                ;# between the flow (and CoDel) columns
+set desc_middle_channel 140.0       ;# upper descriptor pair read port against lower pair write port
+set table_middle_channel 240.0      ;# flow read port against CoDel write port, with the scheduler between
+set trace_west_offset 320.0         ;# west core edge to the trace memory, room for the AHB slave
+set trace_south_channel 60.0        ;# south core edge to the trace memory
+set macro_halo 4.0                  ;# hard keep-out around every macro, um
+
+# Soft blockages cover every channel narrower than this, so global placement leaves it to buffers and repair.
+set narrow_channel 100.0
+set channel_minimum 60.0            ;# between macro edges that face each other
+set narrow_core_gap 20.0            ;# a macro is flush with the core edge or this far from it, for tapped rows
+
+# CoDel change order room, kept at a reduced density below the CoDel tables
+set codel_room_depth 160.0          ;# um below the CoDel tables
+set codel_room_density 50           ;# percent
+
+# PINS
+
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set north_pin_pitch 12.0            ;# core_clk lands at the north centre
+set west_pin_pitch 8.0
+set west_pin_start 40.0             ;# um above the south core edge
+set south_pin_pitch 20.0
+
+# POWER GRID
+
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 27.2                 ;# aim; the stage sets the pitch that puts a pair in both edge channels
+set met4_pair_spacing 3.0           ;# between the VDD and VSS strap of a pair
+set met5_width 3.2
+set met5_pitch 81.6                 ;# 2% IR budget at 8 mW per macro, and at least four straps of each net per macro
+set macro_grid_halo 2.0
+
+# PLACEMENT
+
+set place_density 0.62
+set place_seed 1
+set setup_margin 0.0                 ;# ns, held at placement
+set placed_utilization_limit 0.60   ;# cells, taps, scan and repair over the core after placement
+
+# Repair may size the scan flops and clock gates but never fall back to a plain flop or a latch.
+set place_dont_use {
+    sky130_fd_sc_hd__df* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+}
+
+# SCAN
+
+set scan_core_chains 7
+set scan_core_clock core_clk
+set scan_ahb_clock ahb_hclk
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_ahb_chain 7
+set scan_band_height 20.0           ;# rows of the serpentine inside each chain's strip, um
+
+# ROUTING
+
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# TIMING
+
+set report_paths 20
