@@ -1,0 +1,191 @@
+Floorplan
+=========
+
+Gulbene-TM is one flat block of about 31,300 synthesized cells and nine SRAM macros on sky130hd. With ``FLOWS``
+at 512, all nine macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 by 416.54 um), so the macros take 91% of
+the area that the outline is sized from. The floorplan is therefore set by the macros, their pins and the
+channels between them, not by the cell area. Everything below is built by the scripts in ``flow/`` from the
+settings in ``flow/settings.tcl``, and ``scripts/check_floorplan.tcl`` holds the placed design to those settings.
+
+Outline
+-------
+
+The outline is rectangular at 1.4:1 with the long side north, at 45% starting utilization. Utilization is the
+synthesized cell area plus the macro area over the core area, as the placer and the sign-off report compute it.
+
+================================ =====================
+Synthesized cell area            255,972 um2
+Macro area (9 macros)            2,560,846 um2
+Core (width by height)           2958.72 by 2113.44 um
+Core area                        6.253 mm2
+Die (10 um margin)               2978.96 by 2135.20 um
+Utilization at the start         45.0%
+Utilization after placement      47.0%
+================================ =====================
+
+The floorplan stage records the synthesized cell area in ``build/gulbene_tm/floorplan.txt``, and the floorplan
+check recomputes the starting utilization from it and the placed core.
+
+Macro placement
+---------------
+
+The macros are found by instance name (``u_desc_mem*/u_sram``, ``*u_flow_mem*/u_sram``, ``*u_codel_mem*/u_sram``
+and ``u_trace_mem/u_sram``), and their order by name gives the word or table that each holds. Their positions
+follow from the core edges and the channel widths below, so a new outline moves them with it.
+
+Four macro columns span the core from west to east: the two descriptor columns, then the two columns of flow and
+CoDel tables.
+
+* The descriptor words form a 2x2 group under a north band of 200 um, words 0 and 1 in the upper pair and words 2
+  and 3 in the lower pair, all mirrored about the x axis (MX). The upper pair's write port then faces the
+  enqueue logic in the north band and its read port faces the middle channel. The lower pair's write port faces
+  the same channel, where the timestamp, link and free-list words are built, and its read data leave from its
+  bottom edge toward the dequeue unit.
+* The flow tables sit east of the descriptor group under the same north band, and the CoDel tables sit below
+  them, all MX. The scheduler takes the 240 um channel between the flow read ports and the CoDel write ports, so
+  both memories it reads and writes face it. The CoDel unit sits below the CoDel tables.
+* The trace memory sits in the south-west in R0, 320 um from the west edge and 60 um above the south edge. Its
+  write port (bottom and west edges) faces the AHB slave, which fills the strip west of it under the AHB pins,
+  and its read port (top and east edges) faces the shaper.
+
+With four columns of 683.1 um and three 60 um channels between them, 23 um is left at each core edge. These edge
+channels carry the few pins on the outer edges of the outer columns (port 0 controls on the west, port 1
+addresses on the east). No macro touches the core edge, and none comes closer to it than 20 um, so every row
+beside a macro keeps its taps.
+
+Macro tops sit 0.8 um above a multiple of 6.9 um (the placement moves each top down to that grid, so every
+channel keeps at least its set width). Every macro is FIRM, in R0 or MX, and has a 4 um halo with no rows.
+
+Channels
+--------
+
+Each channel is sized from a count of the nets that run along it and cross it, taken from the placed netlist by
+``scripts/count_channel_nets.tcl`` (``make channels``, after global placement). A net runs along a channel when
+one of its macro pins faces it. It crosses a channel when its pins lie on both sides of the channel, level with it.
+Nets along a channel need tracks parallel to it, so they set its width. Nets across it use the tracks across it,
+which its length provides.
+
+We count half of the parallel tracks as free for these nets, because the cells in and beside the channel use the
+rest and met4 carries the supply straps. A vertical channel has met2 and met4 along it (3.26 tracks per um, so
+1.6 free), and a horizontal channel has met1 and met3 (4.41 per um, of which we count met3 and a quarter of met1,
+so 2.2 free). The width is the larger of the count over the free tracks and 60 um where macro pins face each
+other. The middle channels are wider again, because they also hold the capture flops beside the macros and the
+logic that feeds the write ports.
+
+==================== ======== ========= ======= ====== ============= ===================================
+Channel              Width um Length um Along   Across Least width   Reason for the width
+==================== ======== ========= ======= ====== ============= ===================================
+west_upper           23.0     416.5     10      0      6             edge remainder, no facing macro
+west_lower           23.0     416.5     10      0      6             edge remainder, no facing macro
+desc_spine_upper     60.3     416.5     16      38     60            pins face each other
+desc_spine_lower     60.3     416.5     16      13     60            pins face each other
+desc_middle          142.4    1426.5    148     22     67            64 capture flops, words 2 and 3
+group_upper          60.3     416.5     16      88     60            pins face each other
+group_lower          60.3     313.0     11      21     60            pins face each other
+table_spine_upper    60.3     416.5     16      40     60            pins face each other
+table_spine_lower    60.3     416.5     16      40     60            pins face each other
+table_middle         245.9    1426.5    141     3      64            scheduler between the tables
+east_upper           22.5     416.5     6       0      4             edge remainder, no facing macro
+east_lower           22.5     416.5     6       0      4             edge remainder, no facing macro
+trace_south          63.3     683.1     40      0      18            trace write port, no facing macro
+==================== ======== ========= ======= ====== ============= ===================================
+
+Every channel narrower than 100 um carries a soft placement blockage, so global placement leaves it to routes,
+buffers and repair. The middle channels and the trace memory's south channel are placement area.
+
+Regions
+-------
+
+* The north band (200 um) holds the port registers, the enqueue front end and the output and report buffers.
+* The AHB slave and the register crossing sit in the south-west, between the west pins and the trace memory.
+* The dequeue unit and the shaper sit between the lower descriptor pair and the trace memory.
+* The CoDel unit sits below the CoDel tables. An area 160 um deep below them, from their west edge to the east
+  core edge, is held at 50% density during global placement for the change order. The partial blockage is taken
+  out after global placement, because the taps under it are fixed cells. After placement this area is 5% full.
+
+Pins
+----
+
+Pins sit on met2 on the north and south edges and on met3 on the west edge. The east edge has no signal pins.
+
+* North: from west to east ``enq_valid``, ``enq_ready``, ``enq_desc[0]`` to ``[63]``, ``core_clk``,
+  ``core_rst_n``, ``deq_valid``, ``deq_ready``, ``deq_desc[0]`` to ``[63]``, ``rpt_valid``, ``rpt_ready`` and
+  ``rpt_data[0]`` to ``[31]``, at a 12 um pitch with ``core_clk`` at the north centre.
+* West: the AHB-Lite slave at an 8 um pitch from 40 um above the south edge, with ``ahb_hclk`` amid its inputs.
+* South: the die width is cut into eight slots. The fabric chain's ``scan_in[7]`` and ``scan_out[7]`` take the
+  west slot below the AHB slave, and chains 0 to 6 follow from west to east. ``test_mode`` and ``scan_en`` sit
+  at the south centre.
+
+Power grid
+----------
+
+Cells have met1 rails (0.48 um) on every row. Vertical met4 straps (1.6 um) come in VDD and VSS pairs, 3 um
+apart. Horizontal met5 straps (3.2 um) cross the whole block, macros included, and are the block's supply pins,
+as they are the chip grid. The SRAM rings (``vccd1`` and ``vssd1``) take their current from the met5 straps that
+cross them, through vias onto the rings' met4 sides, because the macros block met1 to met4. ``VPWR``, ``VPB`` and
+``vccd1`` join ``VDD``, and ``VGND``, ``VNB`` and ``vssd1`` join ``VSS``.
+
+The met4 pairs repeat at 27.185 um, the pitch nearest 27.2 um that puts one pair on the centre line of both edge
+channels. Every other channel between macros is 60 um wide, which holds a pair at any phase, so no rail segment
+between two macros or between a macro and the core edge is left without a strap. The power grid stage fails if a
+vertical channel lacks a strap of either net.
+
+The pitches come from the 2% static drop budget (36 mV per rail at 1.8 V) with 8 mW per macro.
+
+* Current. The nine macros draw 72 mW (40 mA). The cells were estimated at 59 mW in the placed netlist with an
+  input activity of 0.1 and no clock tree, and we allow 80 mW for them, so the block draws about 84 mA. The macro
+  rows are the densest part, at 4.44 mA over 284,500 um2, or 1.6e-8 A/um2, and we apply that density everywhere.
+* met5. A strap of one net collects the current of a band one pitch P5 high and is fed at both block edges by the
+  chip grid, so its drop in the middle is J P5 (rho5 / w5) L2 / 8. With rho5 = 0.0285 ohm/sq, w5 = 3.2 um and
+  L = 2.96 mm, keeping this under 1% (18 mV, half the budget) needs P5 under 115 um. Two straps of each net over
+  every macro need P5 under 206 um. We take 81.6 um (24 met5 tracks), which gives 12.7 mV (0.71%) and at least
+  five straps of each net over every macro.
+* met4. A strap between two met5 straps of its net (81.6 um) carries a 27.2 um band. Even under a cluster of cells
+  at 62% density (1.1e-7 A/um2) its drop is under 0.1 mV.
+* met1. A rail between two straps of its net (27.2 um) carries one row. Under the same cluster its drop is under
+  0.01 mV.
+
+The block's own drop is thus about 0.7% per rail, which leaves more than half of the budget to the chip grid
+above it. These figures are estimates; the sign-off drop analysis with the workload's power replaces them.
+
+Signals route on met1 to met4 (``set_routing_layers``). met5 carries supply only.
+
+Scan
+----
+
+After the floorplan every flop takes its ``sky130_fd_sc_hd__sdf*`` twin of the same drive, with its name and
+connections kept and ``SCE`` on ``scan_en``. The RTL's clock gates are ``sky130_fd_sc_hd__sdlclkp`` with ``SCE``
+already on ``scan_en``, and the swap stage fails if one is not. Synthesis uses no enable flop or latch, which have
+no such twin.
+
+After global placement the flops are stitched into eight chains by location. Chains 0 to 6 hold the core_clk flops,
+cut into seven strips of equal count from west to east. Chain 7 holds the ahb_hclk flops. Each chain runs north up
+the west half of its strip and back south down the east half, in 20 um bands that alternate direction, so it
+starts and ends near its pins on the south edge. No chain crosses clocks, and a chain whose last flop would be a
+synchronizer's first stage ends on another flop. A first stage is a flop whose data comes straight from a flop of
+the other clock, or a reset synchronizer flop with constant data and a clear from a port.
+
+================ ============ ======= =================
+Chain            Clock        Flops   Length um
+================ ============ ======= =================
+0 to 6           core_clk     590-591 8,400 to 11,600
+7                ahb_hclk     97      2,000
+================ ============ ======= =================
+
+Checks
+------
+
+``make check-floorplan`` reads the placed DEF in the open tools and fails on any of these:
+
+* outline aspect and starting utilization off their settings, or placed utilization over 60%;
+* a macro out of place, off the 6.9 um top grid, in an orientation other than R0, MX, MY or R180, or a
+  descriptor macro in any orientation but MX;
+* macros that face each other across less than 60 um, a macro closer than 20 um to the core edge without being
+  flush, a cell inside a macro halo, a narrow channel without a soft blockage, or the CoDel area over its density;
+* a port on the wrong edge or layer, the north ports out of order, or ``core_clk`` away from the north centre;
+* a plain flop or latch, a flop with ``SCE`` off ``scan_en``, a chain that branches, stops, crosses clocks or ends
+  on a synchronizer's first stage, a flop in no chain, or core chains that differ by more than one flop;
+* signal or clock routing above met4, or supply straps on layers other than met1, met4 and met5.
+
+``make check-floorplan-bad`` plants one fault of each kind in a copy of the placed design
+(``tests/cases/bad_floorplan.tcl``) and passes only if the check fails on every one.
