@@ -95,7 +95,7 @@ $(BUILD)/reports/timing.rpt: $(call sums,$(BUILD)/$(LAST_STAGE).odb flow/report_
 # TARGETS
 
 .PHONY: all synth floorplan pins power scan place stitch detail timing channels ci-flow equiv early \
-	check-floorplan check-floorplan-bad check-design-bad ci clean tool-versions picture
+	check-floorplan check-floorplan-bad check-design-bad ci ci-function clean tool-versions picture
 
 all: timing
 synth: $(BUILD)/synth/gulbene_tm.v
@@ -163,7 +163,13 @@ check-design-bad: $(BUILD)/$(LAST_STAGE).odb tests/cases/bad_design.tcl tests/ca
 		grep "^FAULT $$kind:" $(LOGS)/check_design_bad.log || { echo "no $$kind fault reported"; exit 1; }; done
 	@echo "the design check failed the bad design on every planted fault"
 
-ci: ci-flow check-design-bad equiv early check-floorplan check-floorplan-bad
+# The bench, coverage and mutants need only the sources, and run in a folder of their own.
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
+
+CI_CORES ?= 12
+
+ci: ci-function ci-flow check-design-bad equiv early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD)
