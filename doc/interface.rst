@@ -173,8 +173,9 @@ no acknowledge within 256 ``ahb_hclk`` cycles                      ERROR
 ERROR takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with both
 high. A served access holds ``ahb_hreadyout`` low for its wait states. Write data are taken in the first
 data-phase cycle. ``ahb_hrdata`` keeps the last read data during writes and ERROR responses. An address
-phase that arrives in the first cycle after ``ahb_hresetn`` rises is captured and served, after three wait
-cycles while the slave's synchronizers refill.
+phase that arrives in the first cycle after ``ahb_hresetn`` rises is captured and served. Its synchronizers
+refill for three cycles after the release, the first of which is that address phase, so the access takes
+two more wait cycles than the same access later.
 
 The time-out counts data-phase cycles. If no acknowledge has arrived by the end of the 256th, the next two
 cycles carry the ERROR. A timed-out access keeps its place: it raises its request once an earlier
