@@ -443,3 +443,12 @@ drop-next below 16 I) and count minus last count exceeds 1, count restarts from 
 already writes last count and computes now minus drop-next, and the scrub keeps that difference exact up
 to 16 intervals, so the change adds a comparison, a subtraction, a comparison with one and a multiplexer.
 In the RTL this is the block labelled RE-ENTRY COUNT in ``codel_unit``. The change adds no flop.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ba81df5 (``FLOWS`` = 512). Its synthesized netlist has 31,319 cells with
+255,972 um2 of cell area, and with the nine macros (2,560,846 um2) at 45% starting utilization and 1.4:1
+the core is 2958.72 x 2113.44 um and the die 2978.96 x 2135.20 um (6,360,675 um2), with a 10 um margin
+(see Gulbene-TM floorplan). The outline is fixed from here on. A later change to the RTL needs a reason
+from a report, a review or a failing test, and is recorded in the run records.
