@@ -1,0 +1,115 @@
+# OWN CHECKS
+
+# The checks run on four pinned cores, apart from the eight that layout and synthesis take.
+CHECK_CPUS ?= 8-11
+CHECK_THREADS ?= 4
+CHECKS_DIR ?= build/checks
+CASES_DIR = $(CHECKS_DIR)/cases
+
+# The checks take the final layout once it exists, and the netlist of the last stage until then.
+FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
+FINAL_DEF = $(BUILD)/final/$(DESIGN).def
+CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECKS_DIR)/$(LAST_STAGE).v)
+CHECK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(BUILD)/$(LAST_STAGE).def)
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN_RECORD ?= $(BUILD)/floorplan.txt
+
+# STAGE NETLIST
+
+$(CHECKS_DIR)/%.v: $(BUILD)/%.odb tools/stage_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE_ODB=$< NETLIST=$@ taskset -c $(CHECK_CPUS) laypnr -exit tools/stage_netlist.tcl > $(@:.v=.log) 2>&1
+
+# SIMULATION
+
+# The netlist runs on the kit's functional cell models without timing, from unknown flop states, with the
+# SRAM models of the testbench. Flops switch 1 ns after their clock, so that a clock tree of zero-delay
+# buffers cannot let a flop take the new output of one clocked a few buffers earlier.
+CELL_MODELS = $(CELLS_DIR)/verilog/primitives.v $(CELLS_DIR)/verilog/sky130_fd_sc_hd.v $(SRAMS:%=tb/models/%.v)
+CHECK_SIM = taskset -c $(CHECK_CPUS) poppy sim --threads 1 --build-threads $(CHECK_THREADS)
+GATE_SIM = $(CHECK_SIM) -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(CELL_MODELS)
+RTL_SIM = $(CHECK_SIM) $(wildcard tb/models/*.v) $(RTL_FILES)
+
+scan_sim = $(GATE_SIM) $(1) tests/scan/scan_tb.sv --top scan_tb +chains=$(2) > $(3) 2>&1
+xcheck_gates = $(GATE_SIM) $(1) tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(2) 2>&1
+xcheck_rtl = $(RTL_SIM) tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(1) 2>&1
+latency_run = $(RTL_SIM) tb/gulbene_tm_model.sv tb/gulbene_tm_tb.sv --top gulbene_tm_tb +test=latency \
+	+period_ns=12.8 > $(1) 2>&1
+
+# A run passes on a zero exit and its own closing line. The log is printed without the simulator's warnings.
+define judge_run
+	status=0; $(1) || status=$$?; \
+		grep -v -e 'warning:' -e '^ *Time:' $(2) || true; \
+		test $$status -eq 0 && grep -qx '$(3) PASS' $(2)
+endef
+
+define expect_lines
+	for line in $(1); do grep -q -- "$$line" $(2) || { echo "missing in $(2): $$line"; exit 1; }; done
+endef
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad
+
+# SCAN SHIFT
+
+scan-sim: $(CHECK_NETLIST) $(SCAN_REPORT) tests/scan/scan_tb.sv
+	@mkdir -p $(CHECKS_DIR)/scan
+	@echo "scan shift of $(CHECK_NETLIST) against $(SCAN_REPORT)"
+	@$(call judge_run,$(call scan_sim,$(CHECK_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan/scan.log),$(CHECKS_DIR)/scan/scan.log,SCAN)
+
+# Chain 2 is cut, chain 5 inverted and chain 6 reported a flop too long, and each must be told apart.
+scan-sim-bad: $(CHECK_NETLIST) $(SCAN_REPORT) tests/scan/scan_tb.sv tests/cases/scan_bad.py tests/cases/netlist.py
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/scan_bad.py $(CHECK_NETLIST) $(SCAN_REPORT) $(CASES_DIR)/scan_bad.v $(CASES_DIR)/scan_bad.rpt
+	@if $(call judge_run,$(call scan_sim,$(CASES_DIR)/scan_bad.v,$(CASES_DIR)/scan_bad.rpt,$(CASES_DIR)/scan_bad.log),$(CASES_DIR)/scan_bad.log,SCAN); \
+		then echo "the scan shift passed the bad netlist"; exit 1; fi
+	@$(call expect_lines,"chain 2 .*FAIL lost bits" "chain 5 .*FAIL inverted" "chain 6 .*FAIL length: 592 flops in the report$(comma) 591" "SCAN FAIL",$(CASES_DIR)/scan_bad.log)
+	@test "$$(grep -c ', PASS$$' $(CASES_DIR)/scan_bad.log)" -eq 5 || { echo "a sound chain failed"; exit 1; }
+	@echo "the scan shift failed the cut, inverted and misreported chains, and passed the other five"
+
+# UNKNOWN OUTPUTS
+
+xcheck: $(CHECK_NETLIST) $(RTL_FILES) tests/xcheck/xcheck_tb.sv
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@echo "unknown control outputs, RTL"
+	@$(call judge_run,$(call xcheck_rtl,$(CHECKS_DIR)/xcheck/rtl.log),$(CHECKS_DIR)/xcheck/rtl.log,XCHECK)
+	@echo "unknown control outputs, $(CHECK_NETLIST)"
+	@$(call judge_run,$(call xcheck_gates,$(CHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist.log),$(CHECKS_DIR)/xcheck/netlist.log,XCHECK)
+
+# The flops behind deq_valid and ahb_hresp lose their reset and hold their own value.
+xcheck-bad: $(CHECK_NETLIST) tests/xcheck/xcheck_tb.sv tests/cases/xcheck_bad.py tests/cases/netlist.py
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/xcheck_bad.py $(CHECK_NETLIST) $(CASES_DIR)/xcheck_bad.v deq_valid ahb_hresp
+	@if $(call judge_run,$(call xcheck_gates,$(CASES_DIR)/xcheck_bad.v,$(CASES_DIR)/xcheck_bad.log),$(CASES_DIR)/xcheck_bad.log,XCHECK); \
+		then echo "the unknown-output check passed the bad netlist"; exit 1; fi
+	@$(call expect_lines,"^deq_valid: FAIL unknown" "^ahb_hresp: FAIL unknown" "XCHECK FAIL",$(CASES_DIR)/xcheck_bad.log)
+	@echo "the unknown-output check failed the netlist with deq_valid and ahb_hresp unknown"
+
+# TARGETS
+
+$(CHECKS_DIR)/targets/latency.log: $(RTL_FILES) tb/gulbene_tm_model.sv tb/gulbene_tm_tb.sv $(wildcard tb/models/*.v)
+	@mkdir -p $(@D)
+	$(call latency_run,$@.new) || true
+	mv $@.new $@
+
+check_targets = python3 scripts/check_targets.py --def $(1) --record $(2) --latency-log $(3) --netlist $(4) \
+	--lef $(TECH_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+targets: $(CHECK_DEF) $(FLOORPLAN_RECORD) $(SYNTH_NETLIST) $(CHECKS_DIR)/targets/latency.log $(SRAM_LEFS) \
+		scripts/check_targets.py
+	@echo "targets of $(CHECK_DEF), $(FLOORPLAN_RECORD), $(SYNTH_NETLIST) and the latency run"
+	@$(call check_targets,$(CHECK_DEF),$(FLOORPLAN_RECORD),$(CHECKS_DIR)/targets/latency.log,$(SYNTH_NETLIST)) | \
+		tee $(CHECKS_DIR)/targets/targets.log
+
+# The DEF is stretched north, the record short of macro area, the latency log one cycle late without its
+# decision line, and the netlist three times its size.
+targets-bad: $(CHECK_DEF) $(FLOORPLAN_RECORD) $(SYNTH_NETLIST) $(CHECKS_DIR)/targets/latency.log $(SRAM_LEFS) \
+		scripts/check_targets.py tests/cases/targets_bad.py
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/targets_bad.py $(CHECK_DEF) $(FLOORPLAN_RECORD) $(CHECKS_DIR)/targets/latency.log \
+		$(SYNTH_NETLIST) $(CASES_DIR)
+	@if $(call check_targets,$(CASES_DIR)/bad.def,$(CASES_DIR)/bad_floorplan.txt,$(CASES_DIR)/bad_latency.log,$(CASES_DIR)/bad_synth.v) \
+		> $(CASES_DIR)/targets_bad.log; then cat $(CASES_DIR)/targets_bad.log; echo "the target check passed the bad inputs"; exit 1; fi
+	@cat $(CASES_DIR)/targets_bad.log
+	@$(call expect_lines,"^macro area.*FAIL$$" "^starting utilization.*FAIL$$" "^core aspect.*FAIL$$" "^die aspect.*FAIL$$" "^long side north.*FAIL$$" "^idle enqueue.*FAIL$$" "^decision to deq_valid.*FAIL$$" "^enqueue to eligible.*FAIL$$" "^synthesized cells.*FAIL$$",$(CASES_DIR)/targets_bad.log)
+	@echo "the target check failed every planted figure"
