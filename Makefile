@@ -67,6 +67,7 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 LAST_STAGE := 8_detail_place
 
 include tools/tools.mk
+include tools/checks.mk
 
 # STAGES
 
