@@ -170,7 +170,7 @@ ci-function:
 
 CI_CORES ?= 12
 
-ci: ci-function ci-flow check-design-bad equiv early check-floorplan check-floorplan-bad
+ci: ci-function ci-flow check-design-bad equiv early check-floorplan check-floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad
 
 clean:
 	rm -rf $(BUILD)
