@@ -168,7 +168,7 @@ check-design-bad: $(BUILD)/$(LAST_STAGE).odb tests/cases/bad_design.tcl tests/ca
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_function
 
-CI_CORES ?= 12
+CI_CORES ?= $(shell nproc)
 
 ci: ci-function ci-flow check-design-bad equiv early check-floorplan check-floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad
 
