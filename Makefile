@@ -18,7 +18,6 @@ PDK_ROOT ?= /opt/pdk
 CELLS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF := $(CELLS_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(CELLS_DIR)/lef/sky130_fd_sc_hd.lef
 SLOW_LIB := $(CELLS_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(CELLS_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_LIB := $(CELLS_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -26,11 +25,13 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT := $(BUILD)/kit
 SRAM_LIBS := $(SRAMS:%=$(KIT)/%.lib)
 SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
-KIT_VIEWS := $(SRAM_LIBS) $(SRAM_LEFS)
+CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
+KIT_VIEWS := $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF)
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) SETTINGS=$(SETTINGS) BUILD_DIR=$(BUILD) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SLOW_LIB=$(SLOW_LIB) \
-	FAST_LIB=$(FAST_LIB) SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)"
+	FAST_LIB=$(FAST_LIB) SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" RC_RULES=$(RC_RULES)
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # CONTENT STAMPS
 
@@ -64,6 +65,15 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# The kit's cell LEF gives the antenna diode a gate area, which the platform's cell LEF that sign-off reads does not
+# have, so every diode would dilute the antenna ratios that the flow repairs. The run-time copy drops that line and
+# keeps the kit file's date, so synthesis does not run again for it.
+$(CELL_LEF): $(CELLS_DIR)/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } /^END sky130_fd_sc_hd__diode_2$$/ { diode = 0 } \
+		!(diode && /ANTENNAGATEAREA/)' $< > $@
+	touch -r $< $@
+
 LAST_STAGE := 8_detail_place
 
 include tools/tools.mk
@@ -87,6 +97,67 @@ $(eval $(call stage,5_scan_swap,$(BUILD)/4_power.odb,SCAN))
 $(eval $(call stage,6_global_place,$(BUILD)/5_scan_swap.odb,PLACEMENT ROUTING))
 $(eval $(call stage,7_scan_stitch,$(BUILD)/6_global_place.odb,SCAN))
 $(eval $(call stage,8_detail_place,$(BUILD)/7_scan_stitch.odb,PLACEMENT ROUTING))
+
+# Clock tree, routing and the final database, outside CI. Each of these stages times both corners.
+ROUTE_STAGES := 9_clock_tree 10_global_route 11_detail_route 12_finish
+$(eval $(call stage,9_clock_tree,$(BUILD)/8_detail_place.odb,PLACEMENT CORNERS CLOCK_TREE))
+$(eval $(call stage,10_global_route,$(BUILD)/9_clock_tree.odb,ROUTING CORNERS CLOCK_TREE GLOBAL_ROUTE))
+$(eval $(call stage,11_detail_route,$(BUILD)/10_global_route.odb,ROUTING CORNERS GLOBAL_ROUTE DETAILED_ROUTE))
+$(eval $(call stage,12_finish,$(BUILD)/11_detail_route.odb,ROUTING CORNERS FINISH))
+$(ROUTE_STAGES:%=$(BUILD)/%.odb): $(call sums,flow/corners.tcl $(SHIFT_SDC))
+$(BUILD)/2_floorplan.odb: $(call sums,$(CELL_LEF))
+
+# ROUTED VIEWS
+
+FINAL := $(BUILD)/final
+CORNERS := slow fast
+SPEFS := $(CORNERS:%=$(FINAL)/$(DESIGN).%.spef)
+ROUTED_COMMON := $(call sums,$(BUILD)/12_finish.odb flow/corners.tcl $(SHIFT_SDC)) $(COMMON) $(BUILD)/settings/CORNERS.tcl
+
+$(SPEFS) &: $(ROUTED_COMMON) $(call sums,flow/extract.tcl)
+	$(FLOW_ENV) STAGE=extract INPUT=$(FINAL)/$(DESIGN).odb SPEF_STEM=$(FINAL)/$(DESIGN) $(PNR_RUN) flow/extract.tcl 2>&1 | \
+		tee $(LOGS)/extract.log
+
+$(BUILD)/reports/routed.rpt: $(SPEFS) $(ROUTED_COMMON) $(call sums,flow/report_routed.tcl)
+	$(FLOW_ENV) STAGE=report_routed INPUT=$(FINAL)/$(DESIGN).odb SPEF_STEM=$(FINAL)/$(DESIGN) $(PNR_RUN) \
+		flow/report_routed.tcl 2>&1 | tee $(LOGS)/report_routed.log
+
+# The GDS is merged by KLayout from the routed DEF and the kit's cell and SRAM layouts.
+CELL_GDS := $(CELLS_DIR)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+$(FINAL)/$(DESIGN).gds: $(call sums,$(BUILD)/12_finish.odb scripts/stream_gds.py)
+	klayout -b -r scripts/stream_gds.py -rd design_def=$(FINAL)/$(DESIGN).def -rd tech_file=$(KLAYOUT_TECH) \
+		-rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" -rd cell_gds="$(CELL_GDS)" \
+		-rd top_cell=$(DESIGN) -rd gds_out=$@ 2>&1 | tee $(LOGS)/stream_gds.log
+
+# HAND-OFF VIEWS
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SDC := $(HANDOFF)/inputs/$(DESIGN).func.sdc
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc $(CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) \
+	$(HANDOFF)/$(DESIGN).v $(CORNERS:%=$(HANDOFF)/$(DESIGN).%.spef)
+HANDOFF_RUN = $(FLOW_ENV) STAGE=handoff INPUT=$(FINAL)/$(DESIGN).odb SPEF_STEM=$(FINAL)/$(DESIGN) HANDOFF_DIR=$(HANDOFF) \
+	HANDOFF_SDC=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl
+
+# The top supplies its own drivers, so the views are written from constraints without set_driving_cell.
+$(HANDOFF_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc &: $(SPEFS) $(HANDOFF_SDC) $(ROUTED_COMMON) $(call sums,flow/handoff.tcl)
+	VIEW=abstract $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_abstract.log
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(SPEFS) $(HANDOFF_SDC) $(ROUTED_COMMON) $(call sums,flow/handoff.tcl)
+	VIEW=$* $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_$*.log
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/12_finish.odb
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN).v $@
+
+$(HANDOFF)/$(DESIGN).%.spef: $(FINAL)/$(DESIGN).%.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(BUILD)/reports/timing.rpt: $(call sums,$(BUILD)/$(LAST_STAGE).odb flow/report_timing.tcl) $(COMMON) \
 		$(BUILD)/settings/TIMING.tcl

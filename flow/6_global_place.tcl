@@ -22,7 +22,8 @@ close $room_file
 
 # GLOBAL PLACEMENT
 
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
+    -routability_target_rc_metric $place_route_target
 odb::dbBlockage_destroy $room
 
 # ELECTRICAL REPAIR

@@ -46,8 +46,8 @@ set north_band 200.0                ;# north core edge to the tops of the upper 
 set desc_spine 60.0                 ;# between the descriptor columns
 set group_channel 60.0              ;# between the descriptor group and the flow and CoDel tables
 set table_spine 60.0                ;# between the flow (and CoDel) columns
-set desc_middle_channel 140.0       ;# upper descriptor pair read port against lower pair write port
-set table_middle_channel 240.0      ;# flow read port against CoDel write port, with the scheduler between
+set desc_middle_channel 240.0       ;# upper descriptor pair read port against lower pair write port
+set table_middle_channel 900.0      ;# flow read ports to CoDel tables, the scheduler's room
 set trace_west_offset 320.0         ;# west core edge to the trace memory, room for the AHB slave
 set trace_south_channel 60.0        ;# south core edge to the trace memory
 set macro_halo 4.0                  ;# hard keep-out around every macro, um
@@ -82,8 +82,9 @@ set macro_grid_halo 2.0
 
 # PLACEMENT
 
-set place_density 0.62
+set place_density 0.40
 set place_seed 1
+set place_route_target 0.8           ;# routing demand over capacity that global placement aims at
 set setup_margin 0.0                 ;# ns, held at placement
 set placed_utilization_limit 0.60   ;# cells, taps, scan and repair over the core after placement
 
@@ -113,3 +114,38 @@ set clock_layers met3-met4
 # TIMING
 
 set report_paths 20
+
+# CORNERS
+
+# Setup is repaired at the slow corner with maximum wire RC and hold at the fast corner with minimum RC, in both
+# modes. The SRAMs have a typical view only, which both corners read, with the derates of the constraints.
+set modes {func shift}
+set corners {slow fast}
+set corner_rc {slow max fast min}
+
+# CLOCK TREE
+
+set clock_max_skew 0.15             ;# ns, over each tree, SRAM clock pins included
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# These cells take a free site on each side before every legalization, since their npc shapes next to some
+# neighbours break npc.2 (conb_1 by o21ai_0 and and3_1, o21ai_0 by and2_0).
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+set padding_sites 1
+set hold_margin 0.10                ;# ns, at the fast corner, for the move from estimates to extraction
+set slew_margin 20                  ;# percent of each slew limit kept for routing, also on the scan_en tree
+
+# GLOBAL ROUTE
+
+# No layer share is held back from the global router. Any reserve, even 5% on met1, left the 60 um channel east of
+# the lower descriptor pair overflowing, and the detailed router finds its own room at pins.
+set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30               ;# percent below the antenna ratio
+
+# DETAILED ROUTE
+
+set route_seed 1
+
+# FINISH
+
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
