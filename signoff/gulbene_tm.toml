@@ -19,12 +19,16 @@ sdc = ["constraints/gulbene_tm.shift.sdc"]
 
 # MACROS
 
+# The layout was made with a run-time copy of each SRAM LEF in which every input pin has a gate area, so that
+# antenna repair protects the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/gulbene_tm/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/gulbene_tm/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # CROSSINGS
@@ -58,3 +62,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# TIMING
+
+# The SRAM views limit the slew at the address and write mask pins to 0.04 ns, which no cell of the kit drives
+# through a wire of any length. These pins are held to the 1.5 ns limit of the constraints instead.
+[[timing.macro_pin]]
+name = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no sky130_fd_sc_hd driver meets"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers NONSEQ like SEQ and BUSY like IDLE, so only ahb_htrans[1] is read (Gulbene-TM interface, AHB-Lite behaviour)"
