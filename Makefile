@@ -159,15 +159,69 @@ $(HANDOFF)/$(DESIGN).%.spef: $(FINAL)/$(DESIGN).%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# PICTURES
+
+# Both pictures are drawn by the open tools from the routed DEF, without fill, and are committed under runs/.
+PICTURE_VIEWS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)"
+
+runs/layout.png: $(BUILD)/11_detail_route.odb scripts/routed_picture.tcl
+	DEF=$(BUILD)/11_detail_route.def PICTURE=$@ WIDTH=800 $(PICTURE_VIEWS) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+runs/congestion.png: $(BUILD)/11_detail_route.odb scripts/congestion_map.py
+	klayout -b -r scripts/congestion_map.py -rd design_def=$(BUILD)/11_detail_route.def -rd tech_file=$(KLAYOUT_TECH) \
+		-rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" -rd top_cell=$(DESIGN) -rd png_out=$@ \
+		-rd tile_um=13.8 2>&1 | grep -v '^Warning' | tee $(LOGS)/congestion_map.log
+
+# SIGN-OFF
+
+# Every stage is rebuilt as far as it is out of date, the whole sign-off runs, and then the project's own checks.
+# The target fails if any of them fails, after all have run.
+SIGNOFF_CORES ?= 8
+
+signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN) || status=1; \
+	for check in scan-sim xcheck targets; do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+.PHONY: route gds routed-timing handoff pictures signoff
+route: $(BUILD)/12_finish.odb
+gds: $(FINAL)/$(DESIGN).gds
+routed-timing: $(BUILD)/reports/routed.rpt
+handoff: $(HANDOFF_VIEWS)
+pictures: runs/layout.png runs/congestion.png
+
 $(BUILD)/reports/timing.rpt: $(call sums,$(BUILD)/$(LAST_STAGE).odb flow/report_timing.tcl) $(COMMON) \
 		$(BUILD)/settings/TIMING.tcl
 	$(FLOW_ENV) STAGE=report_timing INPUT=$(BUILD)/$(LAST_STAGE).odb $(PNR_RUN) flow/report_timing.tcl 2>&1 | \
 		tee $(LOGS)/report_timing.log
 
+# SIGN-OFF
+
+route: $(BUILD)/12_finish.odb
+gds: $(FINAL)/$(DESIGN).gds
+handoff: $(HANDOFF_VIEWS)
+
+# The routed picture leaves out the supply grid, which would cover the signal wires.
+layout-picture: $(FINAL)/$(DESIGN).gds
+	DEF=$(FINAL)/$(DESIGN).def PICTURE=runs/layout.png WIDTH=600 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+		SRAM_LEFS="$(SRAM_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/routed_picture.tcl \
+		> $(LOGS)/layout_picture.log 2>&1
+
+# Every level is rebuilt to the GDS, then the sign-off command and the project's own scripts all run, and the
+# target fails if any of them failed.
+signoff: gds handoff $(BUILD)/reports/routed.rpt
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full || status=1; \
+	for check in scan-sim xcheck targets; do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 # TARGETS
 
 .PHONY: all synth floorplan pins power scan place stitch detail timing channels ci-flow equiv early \
-	check-floorplan check-floorplan-bad check-design-bad ci ci-function clean tool-versions picture
+	check-floorplan check-floorplan-bad check-design-bad ci ci-function clean tool-versions picture \
+	route gds handoff layout-picture signoff
 
 all: timing
 synth: $(BUILD)/synth/gulbene_tm.v

@@ -25,7 +25,15 @@ dbu = layout.dbu
 
 # TRACKS
 
-# Layer, GDS number, direction, least width and pitch in um
+class Tiles(db.TileOutputReceiver):
+    def __init__(self, columns, rows):
+        self.share = [[0.0] * columns for _ in range(rows)]
+
+    def put(self, column, row, tile, value, dbu, clip):
+        self.share[row][column] = value
+
+# Layer, GDS number, direction, least width and pitch in um. A layer's metal share of a tile, over width by pitch,
+# is the share of its tracks in use.
 layers = [("met1", 68, "h", 0.14, 0.34), ("met2", 69, "v", 0.14, 0.46), ("met3", 70, "h", 0.30, 0.68),
           ("met4", 71, "v", 0.30, 0.92)]
 tile = float(tile_um)
@@ -33,30 +41,26 @@ die = top.dbbox()
 columns = int(die.width() / tile) + 1
 rows = int(die.height() / tile) + 1
 used = {"h": [[0.0] * columns for _ in range(rows)], "v": [[0.0] * columns for _ in range(rows)]}
-capacity = {"h": 0.0, "v": 0.0}
+tracks = {"h": 0.0, "v": 0.0}
 for name, number, direction, width, pitch in layers:
-    capacity[direction] += tile / pitch
     index = layout.find_layer(number, 20)
     if index is None:
         sys.exit(f"congestion_map: no routing on {name}")
-    for shape in top.shapes(index).each():
-        box = shape.dbbox()
-        if box.empty():
-            continue
-        along_x = box.width() >= box.height()
-        # A wire counts as its length in tracks of the tiles it crosses.
-        start = box.left if along_x else box.bottom
-        end = box.right if along_x else box.top
-        fixed = (box.bottom + box.top) / 2 if along_x else (box.left + box.right) / 2
-        position = start
-        while position < end:
-            step = min(end, (int(position / tile) + 1) * tile)
-            x = (position + step) / 2 if along_x else fixed
-            y = fixed if along_x else (position + step) / 2
-            row, column = int(y / tile), int(x / tile)
-            if 0 <= row < rows and 0 <= column < columns:
-                used[direction][row][column] += (step - position) / tile
-            position = step
+    tiles = Tiles(columns, rows)
+    processor = db.TilingProcessor()
+    wires = top.begin_shapes_rec(index)
+    wires.max_depth = 0
+    processor.input("metal", wires)
+    processor.tile_size(tile, tile)
+    processor.tile_origin(0, 0)
+    processor.dbu = dbu
+    processor.output("share", tiles)
+    processor.queue("_output(share, to_f((metal & _tile.bbox).merged.area) / to_f(_tile.bbox.area))")
+    processor.execute(f"tracks on {name}")
+    tracks[direction] += 1.0 / pitch
+    for row in range(rows):
+        for column in range(columns):
+            used[direction][row][column] += tiles.share[row][column] / width
 
 macros = [inst.dbbox() for inst in top.each_inst() if inst.cell.name.startswith("sky130_sram")]
 
@@ -82,7 +86,7 @@ for row in reversed(range(rows)):
         if any(box.contains(centre) for box in macros):
             rgb = (120, 120, 120)
         else:
-            share = max(used["h"][row][column] / capacity["h"], used["v"][row][column] / capacity["v"])
+            share = max(used["h"][row][column] / tracks["h"], used["v"][row][column] / tracks["v"])
             worst = max(worst, share)
             rgb = colour(share)
         line += bytes(rgb) * scale
