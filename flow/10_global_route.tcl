@@ -16,7 +16,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners "Global route"
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_electrical
 

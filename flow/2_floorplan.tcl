@@ -152,14 +152,19 @@ set channels [list \
     [list desc_spine_lower [expr {$desc_west + $desc_width}] $lower_bottom $desc_east $lower_top] \
     [list desc_middle $desc_west $lower_top $desc_right $upper_bottom] \
     [list group_upper $desc_right [expr {max($upper_bottom, $flow_bottom)}] $table_left $upper_top] \
-    [list group_lower $desc_right [expr {max($lower_bottom, $codel_bottom)}] $table_left \
-        [expr {min($lower_top, $codel_top)}]] \
     [list table_spine_upper [expr {$table_left + $table_width}] $flow_bottom $table_right $upper_top] \
     [list table_spine_lower [expr {$table_left + $table_width}] $codel_bottom $table_right $codel_top] \
     [list table_middle $table_left $codel_top $table_east $flow_bottom] \
     [list east_upper $table_east $flow_bottom $core_urx $upper_top] \
     [list east_lower $table_east $codel_bottom $core_urx $codel_top] \
     [list trace_south $trace_left $core_lly [expr {$trace_left + $desc_width}] $trace_bottom]]
+
+# The lower descriptor pair and the CoDel tables face each other only where their heights overlap.
+set group_lower_bottom [expr {max($lower_bottom, $codel_bottom)}]
+set group_lower_top [expr {min($lower_top, $codel_top)}]
+if {$group_lower_top > $group_lower_bottom} {
+    lappend channels [list group_lower $desc_right $group_lower_bottom $table_left $group_lower_top]
+}
 
 set channel_file [open $build/channels.txt w]
 foreach channel $channels {

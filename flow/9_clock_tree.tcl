@@ -51,7 +51,7 @@ close $report
 # REPAIR
 
 report_corners "Clock tree"
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_electrical
 global_connect

@@ -132,6 +132,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set padding_sites 1
 set hold_margin 0.10                ;# ns, at the fast corner, for the move from estimates to extraction
+set route_setup_margin 0.15         ;# ns, at the slow corner, for the same move on setup
 set slew_margin 20                  ;# percent of each slew limit kept for routing, also on the scan_en tree
 
 # GLOBAL ROUTE
