@@ -41,9 +41,9 @@ CoDel tables.
   enqueue logic in the north band and its read port faces the middle channel. The lower pair's write port faces
   the same channel, where the timestamp, link and free-list words are built, and its read data leave from its
   bottom edge toward the dequeue unit.
-* The flow tables sit east of the descriptor group under the same north band, and the CoDel tables sit below
-  them, all MX. The scheduler takes the 240 um channel between the flow read ports and the CoDel write ports, so
-  both memories it reads and writes face it. The CoDel unit sits below the CoDel tables.
+* The flow tables sit east of the descriptor group under the same north band, and the CoDel tables sit 900 um
+  below them, near the south edge, all MX. The scheduler takes the region between, under the flow read ports.
+  Only the CoDel unit reads and writes the CoDel tables, and it sits beside and below them.
 * The trace memory sits in the south-west in R0, 320 um from the west edge and 60 um above the south edge. Its
   write port (bottom and west edges) faces the AHB slave, which fills the strip west of it under the AHB pins,
   and its read port (top and east edges) faces the shaper.
@@ -70,28 +70,34 @@ rest and met4 carries the supply straps. A vertical channel has met2 and met4 al
 1.6 free), and a horizontal channel has met1 and met3 (4.41 per um, of which we count met3 and a quarter of met1,
 so 2.2 free). The width is the larger of the count over the free tracks and 60 um where macro pins face each
 other. The middle channels are wider again, because they also hold the capture flops beside the macros and the
-logic that feeds the write ports.
+logic that feeds the write ports, and the one under the flow tables holds the whole scheduler.
 
 ==================== ======== ========= ======= ====== ============= ===================================
 Channel              Width um Length um Along   Across Least width   Reason for the width
 ==================== ======== ========= ======= ====== ============= ===================================
 west_upper           23.0     416.5     10      0      6             edge remainder, no facing macro
 west_lower           23.0     416.5     10      0      6             edge remainder, no facing macro
-desc_spine_upper     60.3     416.5     16      38     60            pins face each other
+desc_spine_upper     60.3     416.5     16      23     60            pins face each other
 desc_spine_lower     60.3     416.5     16      13     60            pins face each other
-desc_middle          142.4    1426.5    148     22     67            64 capture flops, words 2 and 3
-group_upper          60.3     416.5     16      88     60            pins face each other
-group_lower          60.3     313.0     11      21     60            pins face each other
-table_spine_upper    60.3     416.5     16      40     60            pins face each other
-table_spine_lower    60.3     416.5     16      40     60            pins face each other
-table_middle         245.9    1426.5    141     3      64            scheduler between the tables
+desc_middle          245.9    1426.5    149     16     67            capture flops and write logic, routed
+group_upper          60.3     416.5     16      35     60            pins face each other
+table_spine_upper    60.3     416.5     16      42     60            pins face each other
+table_spine_lower    60.3     416.5     16      43     60            pins face each other
+table_middle         901.4    1426.5    146     1      66            the scheduler at 40% density, routed
 east_upper           22.5     416.5     6       0      4             edge remainder, no facing macro
 east_lower           22.5     416.5     6       0      4             edge remainder, no facing macro
 trace_south          63.3     683.1     40      0      18            trace write port, no facing macro
 ==================== ======== ========= ======= ====== ============= ===================================
 
 Every channel narrower than 100 um carries a soft placement blockage, so global placement leaves it to routes,
-buffers and repair. The middle channels and the trace memory's south channel are placement area.
+buffers and repair. The middle channels and the trace memory's south channel are placement area. The lower
+descriptor pair ends above the CoDel tables, so the group channel has no lower part.
+
+The two middle channels were first 140 and 240 um wide, the widths that the net counts give. With the
+scheduler packed into the 240 um channel at the placement density of 62%, global routing overflowed on 13% of
+the die, up to twelve times the capacity at the flow read ports. Moving the CoDel tables down to the south
+edge gave the scheduler a region 900 um high, and at a placement density of 40% the global route has no
+overflow. The run records hold the trials.
 
 Regions
 -------
@@ -99,9 +105,11 @@ Regions
 * The north band (200 um) holds the port registers, the enqueue front end and the output and report buffers.
 * The AHB slave and the register crossing sit in the south-west, between the west pins and the trace memory.
 * The dequeue unit and the shaper sit between the lower descriptor pair and the trace memory.
-* The CoDel unit sits below the CoDel tables. An area 160 um deep below them, from their west edge to the east
-  core edge, is held at 50% density during global placement for the change order. The partial blockage is taken
-  out after global placement, because the taps under it are fixed cells. After placement this area is 5% full.
+* The scheduler fills the region under the flow tables, from the descriptor group to about two thirds of the
+  way to the east edge.
+* The CoDel unit sits beside and below the CoDel tables. An area 160 um deep below them, from their west edge to
+  the east core edge, is held at 50% density during global placement for the change order. The partial
+  blockage is taken out after global placement, because the taps under it are fixed cells.
 
 Pins
 ----
@@ -168,9 +176,49 @@ the other clock, or a reset synchronizer flop with constant data and a clear fro
 ================ ============ ======= =================
 Chain            Clock        Flops   Length um
 ================ ============ ======= =================
-0 to 6           core_clk     590-591 8,400 to 11,600
-7                ahb_hclk     97      2,000
+0 to 6           core_clk     590-591 11,800 to 14,600
+7                ahb_hclk     97      2,100
 ================ ============ ======= =================
+
+Clock trees
+-----------
+
+The core_clk tree starts at the north centre pin and takes every core register, the clock gates and both clock
+pins of all nine SRAMs. The ahb_hclk tree starts on the west edge and takes the 97 flops of the AHB slave.
+Both trees are built from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with the skew bounded at 0.15 ns, so
+the builder does not spend skew on timing. The constraints are read again once the trees stand, so that every
+port is timed against the mean clock arrival at the registers.
+
+=========== ========= ============================== ========================
+Tree        Buffers   Latency at ss (tool estimate)  Skew (tool estimate)
+=========== ========= ============================== ========================
+core_clk    532       3.67 to 3.80 ns                131 ps
+ahb_hclk    10        0.90 ns                        7 ps
+=========== ========= ============================== ========================
+
+The SRAMs are clocked with the registers, with no early clock. Their clock pins arrive between 0.094 ns before
+and 0.021 ns after the registers' mean at the slow corner, and between 0.052 ns before and 0.064 ns after it
+at the fast corner, so the macro paths carry no clock budget of their own. The flow writes these arrivals
+for each pin to ``build/gulbene_tm/reports/clock_tree.rpt``.
+
+``scan_en`` is held constant in both modes, so the timer gives its buffer tree no slew. Its case analysis is
+lifted for the electrical repair after each timing repair, and the constraints are read again after it.
+
+Routing
+-------
+
+Signals and clocks route on met1 to met4, and met5 carries the supply grid alone. The global router keeps back
+no share of any layer, since any reserve left the channel east of the lower descriptor pair overflowing in the
+trials, and the detailed router finds its own room at the pins. Repair at the clock tree and at global route
+aims 0.15 ns past the setup target and 0.10 ns past the hold target, for the step from estimates to
+extraction.
+
+Antennas are repaired after global route and again after detailed route, at 30% below the ratio. The SRAM
+LEFs give their pins no gate area, so the run-time copy of each gives every input 0.06 um2. The kit's cell LEF
+gives the antenna diode a gate area, which the cell LEF of the sign-off views does not have, so the run-time
+copy drops it. Otherwise each diode would count as a gate, and the flow would pass nets that sign-off fails.
+``conb_1`` and ``o21ai_0`` keep one free site on each side, since their npc shapes beside some neighbours
+break npc.2. The rows are filled with ``fill_1`` to ``fill_8`` after detailed routing.
 
 Checks
 ------

@@ -11,7 +11,13 @@ trial FLOWS             synthesis       (est.)    n/a       n/a       n/a       
                                                                                           30,529 cells
 placed 512              detailed place  +0.539    0         not run   not run   not run   6.253 mm2     placed_512.rst
                                                                                           core, 45.0%
-routed, sign-off 1      GDS, sign-off   +0.305    0         +0.118    2 tracks  1         6.253 mm2     routed_full1.rst
-                                                              (ff)      at last             core, 47.3%
-                                                                        GR pass
+first floorplan         global route    +0.180    0         +0.102    117,066   not run   6.253 mm2     routed_congestion.rst
+                        (failed)        (est.)              (est.)    tracks              core
+floorplan trials        global route    -2.491,   n/a       n/a       0 to      not run   6.253 mm2     routed_congestion.rst
+                                        +0.420                        22,275              core
+                                        (est.)
+routed, sign-off 1      GDS, sign-off   +0.305    0         +0.118    0         1         6.253 mm2     routed_full1.rst
+                                                              (ff)                        core, 47.3%
+routed, sign-off 2      GDS, sign-off   +0.320    0         +0.067    0         0         6.253 mm2     routed_full2.rst
+                                                              (ff)                        core, 47.4%
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
