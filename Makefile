@@ -182,7 +182,7 @@ SIGNOFF_CORES ?= 8
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN) || status=1; \
-	for check in scan-sim xcheck targets; do $(MAKE) $$check || status=1; done; \
+	for check in scan-sim xcheck targets; do make --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 .PHONY: route gds routed-timing handoff pictures signoff
@@ -197,31 +197,10 @@ $(BUILD)/reports/timing.rpt: $(call sums,$(BUILD)/$(LAST_STAGE).odb flow/report_
 	$(FLOW_ENV) STAGE=report_timing INPUT=$(BUILD)/$(LAST_STAGE).odb $(PNR_RUN) flow/report_timing.tcl 2>&1 | \
 		tee $(LOGS)/report_timing.log
 
-# SIGN-OFF
-
-route: $(BUILD)/12_finish.odb
-gds: $(FINAL)/$(DESIGN).gds
-handoff: $(HANDOFF_VIEWS)
-
-# The routed picture leaves out the supply grid, which would cover the signal wires.
-layout-picture: $(FINAL)/$(DESIGN).gds
-	DEF=$(FINAL)/$(DESIGN).def PICTURE=runs/layout.png WIDTH=600 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-		SRAM_LEFS="$(SRAM_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/routed_picture.tcl \
-		> $(LOGS)/layout_picture.log 2>&1
-
-# Every level is rebuilt to the GDS, then the sign-off command and the project's own scripts all run, and the
-# target fails if any of them failed.
-signoff: gds handoff $(BUILD)/reports/routed.rpt
-	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full || status=1; \
-	for check in scan-sim xcheck targets; do $(MAKE) $$check || status=1; done; \
-	exit $$status
-
 # TARGETS
 
 .PHONY: all synth floorplan pins power scan place stitch detail timing channels ci-flow equiv early \
-	check-floorplan check-floorplan-bad check-design-bad ci ci-function clean tool-versions picture \
-	route gds handoff layout-picture signoff
+	check-floorplan check-floorplan-bad check-design-bad ci ci-function clean tool-versions picture
 
 all: timing
 synth: $(BUILD)/synth/gulbene_tm.v
