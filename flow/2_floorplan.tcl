@@ -36,9 +36,8 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+set core_width [lindex $frozen_core 0]
+set core_height [lindex $frozen_core 1]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -24,6 +24,9 @@ set synth_effort medium
 set core_utilization 0.45           ;# cell area of the netlist plus macro area, over the core
 set core_aspect 1.4                 ;# width over height, long side north
 set core_margin 10.0                ;# die edge to core edge, um
+# The outline was fixed at RTL freeze from the freeze netlist at the utilization and aspect above. The floorplan
+# uses it as it stands and reports the utilization that the current netlist gives in it.
+set frozen_core {2958.72 2113.44}   ;# core width and height, um
 set site_name unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
