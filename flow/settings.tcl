@@ -131,8 +131,8 @@ set corner_rc {slow max fast min}
 set clock_max_skew 0.15             ;# ns, over each tree, SRAM clock pins included
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # These cells take a free site on each side before every legalization, since their npc shapes next to some
-# neighbours break npc.2 (conb_1 by o21ai_0 and and3_1, o21ai_0 by and2_0).
-set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+# neighbours break npc.2 (conb_1 by o21ai_0 and and3_1, and2_0 by o21ai_0 and buf_1).
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 set padding_sites 1
 set hold_margin 0.10                ;# ns, at the fast corner, for the move from estimates to extraction
 set route_setup_margin 0.15         ;# ns, at the slow corner, for the same move on setup
