@@ -217,8 +217,8 @@ Antennas are repaired after global route and again after detailed route, at 30% 
 LEFs give their pins no gate area, so the run-time copy of each gives every input 0.06 um2. The kit's cell LEF
 gives the antenna diode a gate area, which the cell LEF of the sign-off views does not have, so the run-time
 copy drops it. Otherwise each diode would count as a gate, and the flow would pass nets that sign-off fails.
-``conb_1`` and ``o21ai_0`` keep one free site on each side, since their npc shapes beside some neighbours
-break npc.2. The rows are filled with ``fill_1`` to ``fill_8`` after detailed routing.
+``conb_1``, ``o21ai_0`` and ``and2_0`` keep one free site on each side, since their npc shapes beside some
+neighbours break npc.2. The rows are filled with ``fill_1`` to ``fill_8`` after detailed routing.
 
 Checks
 ------

@@ -1,15 +1,15 @@
 name,figure,value
 gulbene_tm,bench_deq_per_kcycle,250
 gulbene_tm,bench_enq_per_kcycle,250
-gulbene_tm,cell_area_um2,341061
+gulbene_tm,cell_area_um2,342655
 gulbene_tm,core_area_um2,6.25308e+06
 gulbene_tm,die_area_um2,6.36068e+06
 gulbene_tm,excepted_endpoints,318
 gulbene_tm,exceptions,14
-gulbene_tm,hold_slack_ns,0.067111
+gulbene_tm,hold_slack_ns,0.06201
 gulbene_tm,max_delays_ns,12.8
 gulbene_tm,period_ns,12.8
-gulbene_tm,setup_slack_ns,0.319892
+gulbene_tm,setup_slack_ns,0.419737
 gulbene_tm,synth_cells,31310
 gulbene_tm,timed_endpoints,23461
-gulbene_tm,wire_length_um,3.61529e+06
+gulbene_tm,wire_length_um,3.57288e+06

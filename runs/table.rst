@@ -20,4 +20,8 @@ routed, sign-off 1      GDS, sign-off   +0.305    0         +0.118    0         
                                                               (ff)                        core, 47.3%
 routed, sign-off 2      GDS, sign-off   +0.320    0         +0.067    0         0         6.253 mm2     routed_full2.rst
                                                               (ff)                        core, 47.4%
+routed, sign-off 3      GDS, sign-off   +0.355    0         +0.100    0         1         6.253 mm2     routed_full3.rst
+                                                              (ff)                        core, 47.4%
+routed, sign-off 4      GDS, sign-off   +0.420    0         +0.062    0         0         6.253 mm2     routed_full4.rst
+                                                              (ff)                        core, 47.4%
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
