@@ -84,6 +84,7 @@ LAST_STAGE := 8_detail_place
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/sim.mk
 
 # STAGES
 
