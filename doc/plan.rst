@@ -353,7 +353,13 @@ CoDel state lasts while a flow is idle, so the time since drop-next or first-abo
 slot the scrub reads one flow's CoDel state (P3) and writes it back in the next P1, visiting the flows in
 order, so each flow is visited every 4 x ``FLOWS`` cycles (16 ticks at 512 flows). A drop-next time, or a
 valid first-above time, that lies more than 16 intervals before now is set to exactly 16 intervals before
-now. The decision write-back applies the same clamp.
+now, with the time of the P1 that writes. The decision write-back applies the same clamp.
+
+The visits start after the reset sweep: visit i reads flow i mod ``FLOWS`` in the P3 of core cycle
+``FLOWS`` + 3 + 4i, the cycle of the first ``enq_ready`` for i = 0, and writes it in the P1 two cycles later.
+A visit whose read meets the write-back of the same flow writes nothing, and a visit write in the P1 of a
+verdict on the same flow is replaced by that verdict's write-back, which clamps in the same way. The
+schedule is fixed from reset and doesn't depend on traffic.
 
 A clamped time is still in the past and still at least 16 intervals old, so no comparison made at that
 time changes. A dropping flow whose drop-next has fallen more than 16 intervals behind continues its
@@ -463,8 +469,9 @@ that empties and comes back within 16 intervals is treated like any other. The s
 that is more than ``16 x INTERVAL`` old to exactly ``16 x INTERVAL`` before ``now``, so while ``INTERVAL`` is
 unchanged a clamped time always reads as not recent, which is what its true value would give. After
 ``INTERVAL`` is raised, a time that the scrub clamped with the old, smaller limit can read as recent where its
-true value would not, so an entry soon after such a write may start from either count, depending on the
-scrub's visit, which the ports don't show. The stored times stay within
+true value would not, so an entry soon after such a write can start from the difference of the counts where
+the unclamped time would give 1. Which one it is follows from the visit schedule (Scrub and time range),
+which the ports don't show. The stored times stay within
 ``now - (16 x INTERVAL + 16)`` and ``now + INTERVAL``, so ``d`` is exact across the wrap of the 21-bit
 tick time.
 

@@ -25,23 +25,21 @@ architectural and atomic, as the plan defines it:
 
 Forwarding and the memories are not modelled, so any forwarding fault shows as a difference at the ports.
 CoDel times are kept without a bound, and the write-back clamp is applied with the time of the verdict. The
-scrub visits a flow at a time that the ports don't show, so the model keeps each drop-next time twice, without
-a scrub clamp and with the latest clamp that the scrub could have made. A run fails if a verdict would differ
-between the two, so it only passes while it stays inside the exact model. The model aligns to the block by
-the first ``enq_ready``, which is cycle ``FLOWS`` + 3 (515).
+scrub is modelled by its visit schedule (Gulbene-TM block plan, Scrub and time range): in each P1 the model
+clamps the flow that the visit of that slot writes, with the time of that P1, unless a verdict on the same
+flow came in this P1 or the one before, whose write-back has then clamped it. The ports don't show the
+visits, so the schedule is taken from the specification and the model aligns it to the block by the first
+``enq_ready``, which is cycle ``FLOWS`` + 3 (515).
 
 The bench's ``REVISION`` is 1 for the base design, where an entry into the dropping state sets the count to
 1. With ``REVISION`` = 2 the model applies the re-entry rule of the change order (Gulbene-TM block plan,
 Change order), and every run is then a check of the second revision. The rule reads an idle flow's
-drop-next, which the scrub may have clamped. The model runs the same check on it as on a dropping flow's, and
-a re-entry whose count would differ between the two kept times fails the run. When ``INTERVAL`` changes, the
-later of the two times also takes a clamp with the old limit at the time of the change, because the scrub may
-have made one just before.
+drop-next, which the scrub may have clamped, and the model reads its own copy with the clamps of the visits
+made so far, including those made with an older, smaller ``INTERVAL``.
 
 The model is exact while the shaper is off and the registers change only with the block idle. The shaper is
 also modelled exactly for a one-entry trace once the credit has reached the burst limit, because its state
-is then known from the ports. Elsewhere the bench checks properties only (see below). The scrub clamp case of
-the ``codel`` run is one of these, because there the verdicts depend on when the scrub visited the flow.
+is then known from the ports. Elsewhere the bench checks properties only (see below).
 
 Scoreboard
 ----------
@@ -186,7 +184,8 @@ Directed cases
   ticks, so that its drop-next time is more than 16 intervals old. After the release it is marked in every
   slot until the control law catches up with now. The scrub visits the flow every 16 ticks, so the run of
   marks must lie between the runs computed for a scrub clamp at the decision and 17 ticks before it (94 to
-  98). Without any scrub clamp the run would be 102. The model is off from here on.
+  98). Without any scrub clamp the run would be 102. The model stays on through the case, so each verdict
+  is also compared with the model's visit schedule (the run gives 97 marks on both revisions).
 
 ``reentry``
 
@@ -347,16 +346,16 @@ Limits
   exit clears the first-above time, so the next entry comes at least one interval after it, and a stored
   drop-next is never more than one interval minus a tick after the verdict that wrote it. The negative half
   of the comparison is therefore not exercised.
-* With ``REVISION`` = 2, a re-entry soon after ``INTERVAL`` is raised can depend on the scrub phase. An idle
-  flow's drop-next that the scrub clamped with the old, smaller limit is newer than its unclamped time, and
-  can read as recent under the new limit where the unclamped time would not. The ports don't show the scrub
-  phase, so the model fails such a run as outside the exact model. The ``random`` runs change ``INTERVAL``
-  between phases: with the RTL of the change order, seeds 1 and 2 pass, and of seeds 1 to 40 the seeds 3, 9,
-  15, 16, 21, 24, 26 and 33 end this way. Before the model took the old limit into account, seed 9 showed a
-  mismatch there: the block entered with a count of 20, 177 ticks after a drop-next that the scrub had
-  clamped at interval 8, and the model entered with count 1, 386 ticks after the unclamped time, with 384 as
-  the new limit. With ``REVISION`` = 1 an idle flow's drop-next decides nothing, because an entry starts a
-  new schedule from now, and seeds 3 to 14 pass.
+* The model takes the scrub's visit schedule from the specification, since the ports don't show it, and the
+  bench tells only some wrong schedules from it. ``make model-probe`` runs the second revision's ``codel``
+  and ``reentry`` runs and random seeds 1 to 40 with the model's schedule changed (run record Scrub model):
+  with no scrub in the model, ``codel`` and seven random seeds fail; with the visits 256 slots late, ``codel``
+  fails; with the visits 1 or 16 slots late, or with a visit also clamping a flow judged in the same or the
+  previous P1, every run passes. A clamp decides a verdict only where a time is about 16 intervals old at a
+  verdict, at a flow visited every 16 ticks, so small errors of the schedule rarely show. With the schedule
+  as specified, random seeds 1 to 200 pass on both revisions. Before the model followed the visits, it
+  bounded them, and seeds 3, 9, 15, 16, 21, 24, 26 and 33 of 1 to 40 ended as outside that model with
+  ``REVISION`` = 2.
 * ``INTERVAL`` = 65535 is outside the specification (Gulbene-TM block plan, CoDel): a clamped drop-next then
   reads as 2^20 ticks in the future at the next scrub visit and is not clamped again. No run writes it.
 * The bench's ``reentry`` cases can't tell entry counts of 16 or more apart at their interval. The CoDel unit
