@@ -268,6 +268,12 @@ $(ECO_BUILD)/reports/congestion_global_route.rpt: $(ECO_BUILD)/13_eco_edit.odb s
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINISH_STAGE=14_eco_route RTL_FILES="$(ECO_RTL_FILES)" \
 	CHECKS_DIR=build/checks_eco FLOORPLAN_RECORD=$(BUILD)/floorplan.txt
 
+# The model probe runs the second revision's bench with wrong scrub schedules in the reference model. It is
+# not part of the sign-off or of the test command (run record Scrub model).
+.PHONY: model-probe
+model-probe: $(ECO_DESIGN) scripts/model_probe.sh
+	bash scripts/model_probe.sh $(ECO_SRC) build/model_probe $(CHECK_THREADS)
+
 .PHONY: eco eco-views
 eco: $(ECO_BUILD)/14_eco_route.odb
 eco-views: eco $(ECO_BUILD)/reports/congestion_global_route.rpt
