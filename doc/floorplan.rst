@@ -254,7 +254,8 @@ tree left as they are (``flow/13_eco_edit.tcl``, ``flow/14_eco_route.tcl``):
   (``eco/reentry_patch.sdc``), to about 105 cells. It uses none of the cells that need a free site beside them.
 * The edit stage removes the fill, adds the patch cells and one tie cell, moves the pins over, and places
   each new cell at the mean place of the CoDel pins it connects, with registers of other units left out.
-  The legalizer moves only new cells while every base cell is locked. Sizing of the new cells, and buffers
+  The legalizer moves only new cells while every base cell is locked, and sign-off's frozen check holds the
+  place of every base cell and macro. Sizing of the new cells, and buffers
   only on the new nets, then close timing with every base cell untouched, to 0.1 ns short of zero by the
   flow's estimate, which reads about 0.3 ns low at the slow corner.
 * The route stage routes the opened nets incrementally, repairs antennas, and puts the fill back.

@@ -132,7 +132,7 @@ Second revision
 
 The second revision (the change order's re-entry rule) is an ECO of the routed base. It has the same outline,
 pins, pin order, power grid, clock tree and scan chains. Sign-off's frozen check holds the ports, pins, pin
-order, outline, clock tree, met5 and via4 to the base. The grid's met4 straps and met1 rails share their layers
+order, outline, clock tree, the place of every base cell and macro, met5 and via4 to the base. The grid's met4 straps and met1 rails share their layers
 with signals, so its grid check and LVS cover them, and the scan shift against the base's chain report covers
 the chains.
 It adds 134 cells in the CoDel logic (104 of the re-entry logic, one tie cell and 29 buffers), moves and resizes

@@ -11,12 +11,12 @@ gds = "build/gulbene_tm_eco/final/gulbene_tm.gds"
 
 # FROZEN
 
-# Pins, the outline, the clock tree and the power grid on met5 stay as the base has them. The grid's met4 straps
-# and met1 rails share their layers with signals, so the grid check and LVS cover them. Macro and cell places
-# are held by the goal on moved cells below.
+# Pins, the outline, the clock tree, every placed cell and macro of the base and the power grid on met5 stay as
+# the base has them. The grid's met4 straps and met1 rails share their layers with signals, so the grid check
+# and LVS cover them.
 [frozen]
 start = "build/gulbene_tm/final/gulbene_tm.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 reason = "the change order allows logic cells and signal wires on met1 to met4 only"
 
