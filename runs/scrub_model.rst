@@ -49,5 +49,6 @@ every run of it as not taken up, and the probe then exits 1.
 What was not run
 ----------------
 
-The sign-off command's function checks on this bench are in the run record that follows this change in the
-run table. No idle period or re-entry across the 2^21-tick wrap of the CoDel times was run.
+The sign-off command's function checks (bench, coverage, mutants, gatesim) on this bench ran in the
+clean-checkout run of commit d55d4de and passed on both revisions (run record Release 1.0.1 run). No idle
+period or re-entry across the 2^21-tick wrap of the CoDel times was run.
