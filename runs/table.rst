@@ -32,5 +32,8 @@ ECO trials 1 to 4       ECO edit        -6.6 to   n/a       n/a       n/a       
 release (clean, both    GDS, sign-off   +0.420 /  0         +0.062 /  0         0         6.253 mm2     signoff_release.rst
 revisions)              SIGNOFF PASS    +0.187              +0.062                        core, 47.4%
                                                             (ff)
+scrub model (bench)     simulation      n/a       n/a       n/a       n/a       n/a       n/a           scrub_model.rst
+release 1.0.1 (clean,   GDS, sign-off   +0.420 /  0         +0.062 /  0         0         6.253 mm2     signoff_release2.rst
+both revisions)         SIGNOFF PASS    +0.187              +0.062                        core, 47.4%
+                                                            (ff)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
-
