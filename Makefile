@@ -12,6 +12,12 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
+REV3_BUILD := build/$(DESIGN)_rev3
+REV3_SRC := $(REV3_BUILD)/src
+REV3_PATCHES := $(ECO_PATCHES) eco/interval_clamp.patch eco/interval_clamp_bench.patch
+REV3_DESIGN := $(REV3_SRC)/design.json
+REV3_RTL_FILES = $(addprefix $(REV3_SRC)/,$(RTL_FILES))
+REV3_PATCH_DIR := $(REV3_BUILD)/patch
 SETTINGS ?= flow/settings.tcl
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
@@ -80,7 +86,7 @@ $(CELL_LEF): $(CELLS_DIR)/lef/sky130_fd_sc_hd.lef
 		!(diode && /ANTENNAGATEAREA/)' $< > $@
 	touch -r $< $@
 
-LAST_STAGE := 8_detail_place
+LAST_STAGE := 8_1_spare_cells
 
 include tools/tools.mk
 include tools/checks.mk
@@ -88,7 +94,7 @@ include tools/sim.mk
 
 # STAGES
 
-STAGES := 2_floorplan 3_pins 4_power 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
+STAGES := 2_floorplan 3_pins 4_power 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place 8_1_spare_cells
 COMMON := $(call sums,flow/common.tcl $(FUNC_SDC)) $(BUILD)/settings/DESIGN.tcl
 
 define stage
@@ -104,10 +110,11 @@ $(eval $(call stage,5_scan_swap,$(BUILD)/4_power.odb,SCAN))
 $(eval $(call stage,6_global_place,$(BUILD)/5_scan_swap.odb,PLACEMENT ROUTING))
 $(eval $(call stage,7_scan_stitch,$(BUILD)/6_global_place.odb,SCAN))
 $(eval $(call stage,8_detail_place,$(BUILD)/7_scan_stitch.odb,PLACEMENT ROUTING))
+$(eval $(call stage,8_1_spare_cells,$(BUILD)/8_detail_place.odb,SPARES))
 
 # Clock tree, routing and the final database, outside CI. Each of these stages times both corners.
 ROUTE_STAGES := 9_clock_tree 10_global_route 11_detail_route 12_finish
-$(eval $(call stage,9_clock_tree,$(BUILD)/8_detail_place.odb,PLACEMENT CORNERS CLOCK_TREE))
+$(eval $(call stage,9_clock_tree,$(BUILD)/8_1_spare_cells.odb,PLACEMENT CORNERS CLOCK_TREE))
 $(eval $(call stage,10_global_route,$(BUILD)/9_clock_tree.odb,ROUTING CORNERS CLOCK_TREE GLOBAL_ROUTE))
 $(eval $(call stage,11_detail_route,$(BUILD)/10_global_route.odb,ROUTING CORNERS GLOBAL_ROUTE DETAILED_ROUTE))
 $(eval $(call stage,12_finish,$(BUILD)/11_detail_route.odb,ROUTING CORNERS FINISH))
@@ -247,6 +254,13 @@ $(ECO_PATCH_DIR)/connections.tcl $(ECO_PATCH_DIR)/reentry_eco.sv &: $(FINISH_ODB
 		--changed-netlist $(ECO_BUILD)/synth/$(DESIGN).v --wrapper $(ECO_PATCH_DIR)/reentry_eco.sv \
 		--connections $(ECO_PATCH_DIR)/connections.tcl | tee $(ECO_PATCH_DIR)/find.log
 
+# The third revision is the second with the interval clamp, patched on a copy in the same way.
+$(REV3_DESIGN): $(REV3_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) design.json scripts/eco_sources.py
+	rm -rf $(REV3_SRC) && mkdir -p $(REV3_SRC)
+	cp -r rtl tb design.json $(REV3_SRC)
+	for patch in $(REV3_PATCHES); do patch -s -p1 -d $(REV3_SRC) < $$patch; done
+	python3 scripts/eco_sources.py $(REV3_SRC)
+
 ECO_ENV = ECO_CONNECTIONS=$(ECO_PATCH_DIR)/connections.tcl ECO_PATCH=$(ECO_PATCH_DIR)/reentry_eco.v
 
 $(ECO_BUILD)/13_eco_edit.odb: $(FINISH_ODB) $(ECO_PATCH_DIR)/reentry_eco.v $(ECO_PATCH_DIR)/connections.tcl \
@@ -279,23 +293,64 @@ eco: $(ECO_BUILD)/14_eco_route.odb
 eco-views: eco $(ECO_BUILD)/reports/congestion_global_route.rpt
 	$(ECO_MAKE) $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/reports/routed.rpt \
 		$(subst $(BUILD),$(ECO_BUILD),$(HANDOFF_VIEWS))
+
+# THIRD REVISION
+
+# The clamp is a metal-only change on the second revision's routed database: its patch is mapped onto spare
+# cells, and only the nets it opens are routed again.
+ECO_FINAL_ODB := $(ECO_BUILD)/final/$(DESIGN).odb
+
+$(REV3_BUILD)/synth/$(DESIGN).v: $(REV3_DESIGN)
+	$(MAKE) --no-print-directory BUILD=$(REV3_BUILD) RTL_FILES="$(REV3_RTL_FILES)" $@
+
+$(REV3_BUILD)/15_spare_edit.odb: $(ECO_BUILD)/14_eco_route.odb $(REV3_PATCH_DIR)/interval_clamp.v \
+		$(call sums,flow/15_spare_edit.tcl) $(COMMON) $(BUILD)/settings/ECO.tcl $(BUILD)/settings/SPARES.tcl
+	@mkdir -p $(REV3_BUILD)/logs $(REV3_BUILD)/reports
+	cp $(ECO_BUILD)/reports/scan_chains.rpt $(REV3_BUILD)/reports/scan_chains.rpt
+	$(FLOW_ENV) BUILD_DIR=$(REV3_BUILD) STAGE=15_spare_edit INPUT=$(ECO_FINAL_ODB) \
+		SPARE_PATCH=$(REV3_PATCH_DIR)/interval_clamp.v $(PNR_RUN) flow/15_spare_edit.tcl 2>&1 | \
+		tee $(REV3_BUILD)/logs/15_spare_edit.log
+
+$(REV3_BUILD)/16_spare_route.odb: $(REV3_BUILD)/15_spare_edit.odb $(call sums,flow/16_spare_route.tcl) $(COMMON)
+	$(FLOW_ENV) BUILD_DIR=$(REV3_BUILD) STAGE=16_spare_route INPUT=$< $(PNR_RUN) flow/16_spare_route.tcl 2>&1 | \
+		tee $(REV3_BUILD)/logs/16_spare_route.log
+
+$(REV3_BUILD)/reports/congestion_global_route.rpt: $(REV3_BUILD)/15_spare_edit.odb scripts/congestion_report.tcl
+	$(FLOW_ENV) BUILD_DIR=$(REV3_BUILD) STAGE=congestion INPUT=$< LOG=$(REV3_BUILD)/logs/15_spare_edit.log \
+		$(PNR_RUN) scripts/congestion_report.tcl 2>&1 | tee $(REV3_BUILD)/logs/congestion_report.log
+
+REV3_MAKE = $(MAKE) --no-print-directory BUILD=$(REV3_BUILD) FINISH_STAGE=16_spare_route RTL_FILES="$(REV3_RTL_FILES)" \
+	CHECKS_DIR=build/checks_rev3 FLOORPLAN_RECORD=$(BUILD)/floorplan.txt
+
+.PHONY: rev3 rev3-views
+rev3: $(REV3_BUILD)/16_spare_route.odb
+rev3-views: rev3 $(REV3_BUILD)/reports/congestion_global_route.rpt $(REV3_BUILD)/synth/$(DESIGN).v
+	$(REV3_MAKE) $(REV3_BUILD)/final/$(DESIGN).gds $(REV3_BUILD)/reports/routed.rpt \
+		$(subst $(BUILD),$(REV3_BUILD),$(HANDOFF_VIEWS))
 endif
 
 # SIGN-OFF
 
-# Every stage of both revisions is rebuilt as far as it is out of date, the whole sign-off runs on each, and
-# then the project's own checks on each netlist. The target fails if any of them fails, after all have run.
-SIGNOFF_CORES ?= 8
+# Every stage of the three revisions is rebuilt as far as it is out of date, and the whole sign-off runs on the
+# three side by side, each with its own log. The project's own checks then run on each netlist. The target fails
+# if any of them fails, after all have run.
+SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
-ECO_CHECKS := scan-sim xcheck targets equiv
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_rev3
+REVISION_CHECKS := scan-sim xcheck targets equiv
 
-signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS) eco-views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS) eco-views rev3-views
+	@mkdir -p build/signoff
+	status=0; pids=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
+			> build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.log; done; \
 	for check in scan-sim xcheck targets; do make --no-print-directory $$check || status=1; done; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco || \
-		status=1; \
-	for check in $(ECO_CHECKS); do $(ECO_MAKE) EQUIV_ODB=$(ECO_BUILD)/14_eco_route.odb $$check || status=1; done; \
+	for check in $(REVISION_CHECKS); do $(ECO_MAKE) EQUIV_ODB=$(ECO_BUILD)/14_eco_route.odb $$check || status=1; done; \
+	for check in $(REVISION_CHECKS); do $(REV3_MAKE) EQUIV_ODB=$(REV3_BUILD)/16_spare_route.odb $$check || status=1; done; \
 	exit $$status
 
 .PHONY: route gds routed-timing handoff pictures signoff
@@ -312,7 +367,7 @@ $(BUILD)/reports/timing.rpt: $(call sums,$(BUILD)/$(LAST_STAGE).odb flow/report_
 
 # TARGETS
 
-.PHONY: all synth floorplan pins power scan place stitch detail timing channels ci-flow equiv early \
+.PHONY: all synth floorplan pins power scan place stitch detail spares timing channels ci-flow equiv early \
 	check-floorplan check-floorplan-bad check-design-bad ci ci-function clean tool-versions picture
 
 all: timing
@@ -324,6 +379,7 @@ scan: $(BUILD)/5_scan_swap.odb
 place: $(BUILD)/6_global_place.odb
 stitch: $(BUILD)/7_scan_stitch.odb
 detail: $(BUILD)/8_detail_place.odb
+spares: $(BUILD)/8_1_spare_cells.odb
 timing: $(BUILD)/reports/timing.rpt
 
 channels: $(BUILD)/6_global_place.odb
@@ -362,7 +418,7 @@ check-floorplan-bad: $(BUILD)/$(LAST_STAGE).odb tests/cases/bad_floorplan.tcl
 		SRAM_LEFS="$(SRAM_LEFS)" openroad -exit -no_splash tests/cases/bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1
 	if DEF=$(BAD_FLOORPLAN) $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed the bad floorplan"; exit 1; fi
-	for kind in orientation pins keepout chains layers; do \
+	for kind in orientation pins keepout chains spares layers; do \
 		grep "^FAULT $$kind:" $(LOGS)/check_floorplan_bad.log || { echo "no $$kind fault reported"; exit 1; }; done
 	@echo "check_floorplan failed the bad floorplan on every planted fault"
 

@@ -184,6 +184,81 @@ Chain            Clock        Flops   Length um
 7                ahb_hclk     97      2,100
 ================ ============ ======= =================
 
+Spare cells
+-----------
+
+The base carries spare cells for late fixes that must leave its cells and their places alone. They are placed
+by their own stage after detailed placement and before the clock tree (``flow/8_1_spare_cells.tcl``), fixed in
+place, and named ``spare<cluster>_<cell>_<n>``. Each cluster holds the same mix of 30 cells and two tie cells:
+
+=================== ===== ====================================================================
+Cell                Count Use
+=================== ===== ====================================================================
+``inv_2``           4     polarity, and the inverted bits of a compared constant
+``buf_4``           1     a net across a unit
+``buf_8``           1     a net to another cluster or across the block
+``nand2_2``         3     decodes, gating
+``nor2_2``          3     decodes, gating
+``and2_2``          2     enables, qualification of a written value
+``or2_2``           2     merging of conditions
+``nand4_2``         3     comparisons of a register field with a constant
+``nor4_2``          2     zero and all-ones tests
+``or4_2``           1     merging of four conditions
+``a21oi_2``         1     an AND-OR term with its inversion
+``o21ai_2``         1     an OR-AND term with its inversion
+``xor2_2``          1     a comparison bit, an increment
+``xnor2_2``         1     a comparison bit
+``mux2_2``          2     a choice between a register's old and new source
+``sdfxtp_1``        1     a scan flop
+``sdfrtp_1``        1     a scan flop with a reset
+``conb_1``          2     ties
+=================== ===== ====================================================================
+
+Clusters are shared out to the units in proportion to their logic at 1.25% of the logic cells, by largest
+remainder. Synthesis is flat, so only the registers keep a unit's name. The stage gives every other cell the
+unit that most of its neighbours have, outward from the registers, leaving out clock and scan pins and every
+net of more than 32 pins, such as the resets and enables. Inside a unit the clusters sit at the centres of a
+k-means split of its cells.
+
+Late changes are most likely at four places, which get clusters of their own among the registers named below,
+placed first by a k-means split of those registers. The stage fails if the 90th percentile of those registers'
+distances to the nearest cluster is over the bound.
+
+=================== ======== ==================================================== ========
+Unit                Clusters Registers                                            Bound
+=================== ======== ==================================================== ========
+u_register_file     3        ``INTERVAL``, ``TARGET``, ``QUANTUM``, ``BURST``,    100 um
+                             the enables and the trace length
+u_codel_unit        3        control law and past-time flags of the decision      100 um
+u_scheduler         1        all                                                  150 um
+u_ahb_slave         1        all                                                  300 um
+=================== ======== ==================================================== ========
+
+The scheduler's registers spread over the whole region under the flow tables, which its share of clusters
+covers. The AHB slave is small and spread along the west edge, and its fabric clock leaves a 300 um net time to
+spare. The legalizer moves only the spare cells into free sites near their places, with every other cell
+locked. The stage writes the clusters, their units, boxes and distances to
+``build/gulbene_tm/reports/spare_cells.rpt``.
+
+Every input of a spare cell goes to the low output of the tie cell on its side of the cluster, the clock, scan
+input, scan enable and reset of the flops too, so the reset flop is held in reset. The outputs stay open. The
+tie nets and the spare cells carry ``dont_touch``, so that no later repair buffers, sizes or removes them, and
+the second revision's ECO keeps it on them. A spare flop is clocked by no tree, so using one adds a clock sink,
+which the frozen clock tree of a metal-only change does not allow. It serves only a change that also rebuilds
+the tree.
+
+Sign-off's structure check raises no item for the spare cells, whose tied inputs and open outputs it accepts,
+and its equivalence check passes them. The timer lists the spare flops' clock pins as unclocked, and the
+design check of the flow allows that for those pins alone.
+
+A metal-only change maps its patch onto spare cells (``flow/15_spare_edit.tcl``). The patch is synthesized with
+only the mix's cells. The edit stage takes, of the clusters that hold every cell the patch needs, the one with
+the least Manhattan distance to the register bits that the patch reads and drives. It takes the used inputs off
+the tie nets, connects the patch nets, and destroys the wires of every net whose pins changed. The route stage
+(``flow/16_spare_route.tcl``) routes those nets incrementally on met1 to met4 and repairs antennas with metal
+bridges alone, since a diode would be a new cell. Both stages fail if any cell's master, place or orientation
+changes, and the fill and tie cells stay.
+
 Clock trees
 -----------
 

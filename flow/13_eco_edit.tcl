@@ -214,7 +214,7 @@ check_placement
 # REPAIR
 
 # Only the new cells are sized, and buffers go in only on nets that sizing leaves over a limit or late, so
-# that no base cell changes or moves.
+# that no base cell changes or moves. The spare cells keep their dont_touch for later metal-only changes.
 estimate_parasitics -placement
 report_corners "ECO placed"
 set new_names [lmap inst $new_insts { string map {\\ ""} [$inst getName] }]
@@ -225,6 +225,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -sequence {size buffer swap} -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [get_cells *]
+set_dont_touch [get_cells spare*]
 foreach inst $base_insts {
     $inst setPlacementStatus LOCKED
 }

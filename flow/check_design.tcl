@@ -20,17 +20,32 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [set ${mode}_sdc]}]
 read_sdc $sdc
 check_setup -verbose
 log_end
+# The spare flops are clocked by no tree, so their clock pins are the only unclocked ones allowed.
 set file [open $log]
-while {[gets $file line] >= 0} {
-    if {[regexp {^\[(WARNING|ERROR)|^Warning|^Error} $line]} {
-        if {[regexp -nocase {unconstrained|missing set_(input|output)_delay|no clock} $line]} {
-            fault endpoints "$mode: $line"
-        } else {
-            fault constraints "$mode: $line"
+set lines [split [read $file] "\n"]
+close $file
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {![regexp {^\[(WARNING|ERROR)|^Warning|^Error} $line]} continue
+    if {[regexp {unclocked register/latch pin} $line]} {
+        set others {}
+        set spares 0
+        while {[string match "  *" [lindex $lines [expr {$index + 1}]]]} {
+            incr index
+            set pin [string trim [lindex $lines $index]]
+            if {[string match spare*/CLK $pin]} { incr spares } else { lappend others $pin }
+        }
+        if {![llength $others] && $spares} {
+            puts "$mode: $spares unclocked clock pins, all of spare flops"
+            continue
         }
     }
+    if {[regexp -nocase {unconstrained|missing set_(input|output)_delay|no clock} $line]} {
+        fault endpoints "$mode: $line"
+    } else {
+        fault constraints "$mode: $line"
+    }
 }
-close $file
 
 # MACROS
 

@@ -126,6 +126,32 @@ set modes {func shift}
 set corners {slow fast}
 set corner_rc {slow max fast min}
 
+# SPARES
+
+# Spare clusters are shared out in proportion to the units' logic at this share of the logic cells, and a few more
+# go where late changes are most likely. The mix serves the fixes that a block of registers, decodes
+# and comparisons needs most: gates of up to four inputs, AOI and OAI, XOR, muxes, buffers that drive a net across a
+# unit, and two scan flops, one with a reset.
+set spare_share 0.0125
+set spare_mix {
+    inv_2 4 buf_4 1 buf_8 1 nand2_2 3 nor2_2 3 and2_2 2 or2_2 2 nand4_2 3 nor4_2 2 or4_2 1
+    a21oi_2 1 o21ai_2 1 xor2_2 1 xnor2_2 1 mux2_2 2 sdfxtp_1 1 sdfrtp_1 1
+}
+set spare_rows 4
+set spare_wide_net 32               ;# nets with more pins, such as resets and enables, are left out
+# Late changes are most likely at the configuration registers, the CoDel decision, the scheduler and the AHB
+# decode. Each of these units gets at least the number of clusters given here, placed among the registers named,
+# and 90% of those registers must lie within the distance given, in um, of a cluster. The scheduler's registers
+# spread over the whole region under the flow tables, which its share of the clusters covers. The AHB slave is
+# small and spread along the west edge, and its fabric clock leaves a 300 um net time to spare.
+set spare_near {
+    u_register_file {3 100.0 {u_register_file/interval* u_register_file/target* u_register_file/quantum*
+        u_register_file/burst* u_register_file/*_enable* u_register_file/trace_length*}}
+    u_codel_unit {3 100.0 {u_codel_unit/law_* u_codel_unit/past_*}}
+    u_scheduler {1 150.0 {u_scheduler/*}}
+    u_ahb_slave {1 300.0 {u_ahb_slave/*}}
+}
+
 # CLOCK TREE
 
 set clock_max_skew 0.15             ;# ns, over each tree, SRAM clock pins included
@@ -165,3 +191,9 @@ set eco_scan_register sky130_fd_sc_hd__sdfxtp_1
 # layout (Fifth whole sign-off run, Correlation), so the ECO's buffering stops 0.1 ns short of zero by the
 # flow's estimate.
 set eco_setup_margin -0.1
+
+# The third revision's clamp is a metal-only change on spare cells. It reads the data input of every bit of the
+# interval register and drives that of bit 0.
+set spare_patch_register u_register_file/interval
+set spare_patch_width 16
+set spare_patch_outputs {stored_0 0}

@@ -379,8 +379,11 @@ proc clock_port {flop} {
     return ""
 }
 
+# Spare flops are tied off, clocked by no tree and in no chain, and are checked with the other spares below.
 set flops [lmap inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} { set inst } else continue
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] && ![string match spare* [plain [$inst getName]]]} {
+        set inst
+    } else continue
 }]
 foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__(df|edf|sedf|dlx|dlr)} [[$inst getMaster] getName]]} {
@@ -468,6 +471,36 @@ foreach flop $flops {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fault chains "core chains hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 }
+
+# SPARES
+
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare* [plain [$inst getName]]]} continue
+    incr spares
+    if {![$inst isFixed]} {
+        fault spares "[plain [$inst getName]] is not fixed"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            fault spares "[plain [$inst getName]]/[[$iterm getMTerm] getName] is not on a tie cell"
+        }
+    }
+}
+if {!$spares} {
+    fault spares "the design holds no spare cells"
+}
+puts "Spare cells: $spares"
 
 # ROUTING LAYERS
 

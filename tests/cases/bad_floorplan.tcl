@@ -46,6 +46,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARES
+
+# One spare cell is left movable, and another has an input taken off its tie.
+set spares [lmap inst [$block getInsts] { if {[string match spare* [$inst getName]]} { set inst } else continue }]
+[lindex $spares 0] setPlacementStatus PLACED
+foreach inst [lrange $spares 1 end] {
+    if {[$inst findITerm A] ne "NULL"} {
+        [$inst findITerm A] disconnect
+        break
+    }
+}
+
 # LAYERS
 
 # A scan output pin moves up to met5.
