@@ -29,3 +29,11 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
