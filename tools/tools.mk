@@ -24,6 +24,15 @@ $(ECO_PATCH_DIR)/reentry_eco.v: $(ECO_PATCH_DIR)/reentry_eco.sv eco/reentry_coun
 		PATCH_FILES="$(ECO_PATCH_DIR)/reentry_eco.sv eco/reentry_count.sv" $(SYNTH_RUN) tools/eco_synth.tcl 2>&1 | \
 		tee $(ECO_PATCH_DIR)/synth.log
 
+# SPARE PATCH
+
+# The third revision's patch is mapped with the spare clusters' cells alone.
+$(REV3_PATCH_DIR)/interval_clamp.v: eco/interval_clamp.sv tools/spare_synth.tcl $(BUILD)/settings/DESIGN.tcl \
+		$(BUILD)/settings/SYNTHESIS.tcl $(BUILD)/settings/SPARES.tcl $(KIT_VIEWS)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) PATCH_DIR=$(REV3_PATCH_DIR) PATCH_TOP=interval_clamp PATCH_FILES=eco/interval_clamp.sv \
+		$(SYNTH_RUN) tools/spare_synth.tcl 2>&1 | tee $(REV3_PATCH_DIR)/synth.log
+
 # EQUIVALENCE
 
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real build
