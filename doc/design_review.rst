@@ -133,13 +133,16 @@ Findings
    * - E1
      - ``INTERVAL`` = 65535. The scrub clamps an idle flow's drop-next to 16 I = 1,048,560 ticks old, and at
        its next visit 16 ticks later the 21-bit difference is 2^20, which reads as negative. The time is not
-       clamped again, and a re-entry 2^20 ticks later reads as recent (count 5 where the rule gives 1).
+       clamped again, and a re-entry in the following 2^20 ticks reads it as recent (count 5 where the rule
+       gives 1).
      - medium
      - The exactness bound of the stored times was wrong: it holds for ``INTERVAL`` up to 65534, and the
-       specification now gives that range. Neither revision clamps the register, so a write of 65535 is
-       outside the specification.
-     - none in the testbench; the bound is derived in Gulbene-TM block plan (CoDel) and listed under Limits
-       in Gulbene-TM verification
+       specification now gives that range. The third revision clamps the register: a write of 65535 stores
+       and reads back 65534. The first and second revisions store 65535, outside the specification, which
+       the plan and the interface document give as their erratum.
+     - ``make interval-clamp`` (the case at the CoDel unit, with the interval from the register file; the
+       second revision fails it with count 5, ``make interval-clamp-bad``), ``registers`` (read-back of a
+       write of 65535 and of the values beside it)
    * - E2
      - An ECO that adds no register. The edit stage still reconnected the decision-copy register's scan
        input and rerouted its clock leaf ``clknet_leaf_22_core_clk`` (a new 19 um met4 detour), its scan

@@ -121,7 +121,8 @@ address    name                access  reset         fields
                                                      bit 3 ``shaper_enable``
 0x008      ``QUANTUM``         RW      1514          bits 13:0 bytes added by a refill, 1 to 16383
 0x00C      ``TARGET``          RW      3052          bits 15:0 CoDel target in ticks (5 ms)
-0x010      ``INTERVAL``        RW      61035         bits 15:0 CoDel interval in ticks (100 ms), at most 65534
+0x010      ``INTERVAL``        RW      61035         bits 15:0 CoDel interval in ticks (100 ms), at most 65534;
+                                                     a write of 65535 stores 65534 (third revision)
 0x014      ``BURST``           RW      3028          bits 17:0 largest shaper credit in bytes
 0x018      ``TRACE_LENGTH``    RW      1             bits 9:0 trace entries played, 1 to 512
 0x01C      ``STATUS``          RO      0             bits 9:0 descriptors in the store, bits 24:16 current trace entry
@@ -136,6 +137,16 @@ RC counters wrap at 2^32. A write to a counter clears it, whatever the data, and
 unchanged. A write and a count in the same cycle leave zero.
 Unwritten fields read as zero. A ``TRACE_LENGTH`` of 0 is played as 1, and a value above 512 as 512.
 ``ticks`` are 128 core cycles (1.6384 us).
+
+From the third revision a write of 65535 to ``INTERVAL`` stores 65534, which is what the register reads back
+and what CoDel uses, so the interval stays within its specified range. Every other value is stored as
+written.
+
+Erratum of the first and second revisions: ``INTERVAL`` stores and reads back 65535 after a write of 65535,
+which is outside the specified range. CoDel then takes some times of an idle or stalled flow for times in the
+future for up to 2^20 ticks (1.7 s), and in the second revision a flow that returns in that time can start
+dropping from the count of its earlier episode where the re-entry rule gives 1 (Gulbene-TM block plan, Scrub
+and time range). Software should write at most 65534.
 
 Trace entry:
 

@@ -136,7 +136,7 @@ CoDel word 0          20:0       drop-next time in ticks
 CoDel word 0          30:21      count, saturating at 1023
 CoDel word 0          31         dropping
 CoDel word 1          20:0       first-above time in ticks
-CoDel word 1          30:21      last count (second revision: count minus last count minus 1)
+CoDel word 1          30:21      last count (from the second revision: count minus last count minus 1)
 CoDel word 1          31         first-above valid
 trace                 15:0       rate, bytes per slot in units of 1/256 byte
 trace                 31:16      duration, the entry lasts (duration + 1) x 16 slots
@@ -368,7 +368,15 @@ part of this specification.
 Every stored time then lies between now - (16 I + 16) ticks and now + I. The 21-bit difference reads a
 past time as positive only up to 2^20 - 1 ticks, so it stays exact when 16 I + 16 < 2^20, that is for
 I <= 65534 ticks (107.4 ms). At 65535 a clamped time is 2^20 ticks old at the next scrub visit, reads as
-negative, and is not clamped again. ``INTERVAL`` is therefore specified up to 65534.
+negative, and is not clamped again. ``INTERVAL`` is therefore specified up to 65534, and from the third
+revision a write of 65535 stores 65534 (see Change order), so I never exceeds 65534.
+
+Erratum of the first and second revisions: ``INTERVAL`` stores a write of 65535 unchanged, and I is then
+65535. A time that a visit clamps is 2^20 ticks old at the flow's next visit, reads as a time in the future
+and stays so for 2^20 ticks, unless a verdict writes it anew. Every comparison with it is wrong in that time.
+In the second revision a flow that comes back then reads its drop-next as recent and can enter with the
+difference of its counts where the rule gives 1 (Gulbene-TM design review, E1). Software avoids it by
+writing at most 65534.
 
 Shaper
 ------
@@ -487,8 +495,24 @@ gives ``delta``. An entry that is not recent loads count 1 and its rate (65535) 
 registers directly, because the drop difference settles about 8 ns after the clock at the slow corner,
 while the control-law table must have its inputs within about 1.5 ns of the decision copy (routed base,
 slow corner). The change adds no register. The reference model switches the rule on with the revision
-(``REVISION`` = 2 in the testbench). The second revision is built as an ECO on the routed base (see
+(``REVISION`` = 2 and up in the testbench). The second revision is built as an ECO on the routed base (see
 Gulbene-TM floorplan, ECO).
+
+Third revision
+~~~~~~~~~~~~~~
+
+The third revision is the second with a clamp at the ``INTERVAL`` register, which keeps I within the range of
+Scrub and time range (Gulbene-TM design review, E1). It is a revision of its own because it comes once the
+second revision's base layers are fixed, so it is made in metal alone. A write whose bits 15:0 are 65535 stores 65534, and the
+register reads back 65534. Every other value is stored as written, and the reset value stays 61035. The scrub,
+the verdict and the re-entry rule are those of the second revision, and with I at most 65534 a clamped
+drop-next always reads as not recent while ``INTERVAL`` is unchanged. The first two revisions store 65535
+(erratum, see Scrub and time range).
+
+In the RTL the clamp is the write of the interval register in ``register_file``, and nothing else changes. The
+reference model applies it from ``REVISION`` = 3 in the testbench, with the re-entry rule. In the layout the
+clamp is a metal-only change on spare cells, on top of the second revision's routed database (see Gulbene-TM
+floorplan, Spare cells).
 
 RTL freeze
 ----------

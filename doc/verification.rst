@@ -32,10 +32,13 @@ visits, so the schedule is taken from the specification and the model aligns it 
 ``enq_ready``, which is cycle ``FLOWS`` + 3 (515).
 
 The bench's ``REVISION`` is 1 for the base design, where an entry into the dropping state sets the count to
-1. With ``REVISION`` = 2 the model applies the re-entry rule of the change order (Gulbene-TM block plan,
+1. From ``REVISION`` = 2 the model applies the re-entry rule of the change order (Gulbene-TM block plan,
 Change order), and every run is then a check of the second revision. The rule reads an idle flow's
 drop-next, which the scrub may have clamped, and the model reads its own copy with the clamps of the visits
-made so far, including those made with an older, smaller ``INTERVAL``.
+made so far, including those made with an older, smaller ``INTERVAL``. With ``REVISION`` = 3 the model's
+``INTERVAL`` also stores 65534 for a write of 65535, as the third revision's register does (Gulbene-TM block
+plan, Third revision), and the ``registers`` run expects that read-back. The first and second revisions'
+benches expect 65535, their erratum.
 
 The model is exact while the shaper is off and the registers change only with the block idle. The shaper is
 also modelled exactly for a one-entry trace once the credit has reached the burst limit, because its state
@@ -94,7 +97,8 @@ for one run on the development machine.
      - 0.8 s
      - 1.6 s
    * - ``registers``
-     - register map, AHB-Lite responses, counters and a write in the cycle of a count, stopped core clock
+     - register map, ``INTERVAL`` read-back of 65535, AHB-Lite responses, counters and a write in the cycle
+       of a count, stopped core clock
      - 0.4 s
      - 0.07 s
    * - ``resets``
@@ -215,11 +219,11 @@ after the flow emptied              2 marks, then emptied               48      
 drop-next clamped by the scrub      2 marks                             89       1 / 1
 ==================================  ==================================  =======  ======================
 
-The last column gives the entry count for ``REVISION`` 1 and 2. In the scrub case a first-above time is set
-after the exit, and the output is then held without a feed until drop-next is more than 16 intervals and
-16 ticks old, so the scrub has clamped it. The entry is the first verdict after the hold. Its d is 89 ticks
-from the stored time, and the block reads 64 to 80 ticks from the clamped one, which must count as not
-recent.
+The last column gives the entry count for ``REVISION`` 1 and 2, and ``REVISION`` 3 expects the counts of 2. In
+the scrub case a first-above time is set after the exit, and the output is then held without a feed until
+drop-next is more than 16 intervals and 16 ticks old, so the scrub has clamped it. The entry is the first
+verdict after the hold. Its d is 89 ticks from the stored time, and the block reads 64 to 80 ticks from the
+clamped one, which must count as not recent.
 
 After a case that fails, the model's queues and buffers are emptied once the block has drained, so that each
 case is judged on its own.
@@ -229,7 +233,9 @@ With ``REVISION`` = 2 it fails the five ``reentry`` cases whose entry count diff
 and in the hundreds, the saturated count and the emptied flow), both against the model and at the mark
 cycles, and passes the other five. The ``codel``, ``fairness``, ``shaper`` and seed 1 ``random`` runs also
 fail there, because they contain re-entries. The RTL of the change order passes all eleven runs with
-``REVISION`` = 2.
+``REVISION`` = 2. In the team's simulator the third revision's sources pass all eleven runs with
+``REVISION`` = 3, and their ``codel``, ``reentry``, ``hazards`` and ``random`` logs are the same as the second
+revision's, line for line.
 
 ``shaper``
 
@@ -254,6 +260,13 @@ fail there, because they contain re-entries. The RTL of the change order passes 
 
 * Reset value of every register, field widths with all-ones and random data, read-only registers and unused
   addresses below 0x800, and read-back of 24 trace entries including the first and last.
+* ``INTERVAL`` written with 0x0000FFFF, 0xFFFFFFFF, 0x8001FFFF, 0x0000FFFE, 0xFFFF0000 and the sixteen values
+  with one bit of 65535 cleared, each read back. With ``REVISION`` = 3 every write whose bits 15:0 are 65535
+  reads back 65534 (including the all-ones write of the field widths), and every other write its bits 15:0.
+  With ``REVISION`` 1 and 2 all read back their bits 15:0, so 65535 reads back 65535 (erratum). The run
+  prints the read-back of 65535 with the revision. ``make interval-clamp-registers`` runs it on the third
+  revision's sources, and ``make interval-clamp-registers-bad`` runs the third revision's bench on the
+  second revision's RTL, which must fail at the four writes whose bits 15:0 are 65535 and nowhere else.
 * Write data changed after the first data-phase cycle, ERROR for every wrong size and misaligned address
   with nothing written, zero-wait OKAY for IDLE and BUSY, and no transfer for an address phase with
   ``ahb_hready`` low. ``ahb_hrdata`` holds the last read data in every data-phase cycle of a write and in
@@ -331,6 +344,33 @@ the last from a count saturated at 1023. The run checks 19,104 write-backs and 2
 ``make codel-unit-bad`` runs it on the base unit, which must fail. With the count field's increment left on at
 count 1023, it also fails (292 errors).
 
+INTERVAL clamp at the CoDel unit
+--------------------------------
+
+Review finding E1 needs about 2^20 ticks (134 M cycles) between the scrub clamp and the re-entry, which the
+top bench can't afford. ``make interval-clamp`` runs the third revision's ``register_file`` and ``codel_unit``
+together (``tests/codel/interval_clamp_tb.sv``), with the CoDel memories as arrays in the testbench and
+``INTERVAL``, ``TARGET`` and the enables taken from the register file, which the bench writes and reads at its
+access port as the register crossing does. Flow 100 enters at interval 4 ticks and is dropped five times, so
+that count minus last count is 5, and leaves the dropping state below target. ``INTERVAL`` is then written
+with 65535 and must read back 65534, and the unit must take 65534. The flow's next above-target verdict comes
+65535 ticks before the planned entry, which lies 80 ticks after its drop-next has become 16 x 65535 ticks old.
+
+The bench's time counter jumps twice by a multiple of the visit period (983,104 and 65,360 ticks), so the
+phase and the visit schedule are kept. Before each jump the bench reads every flow's stored times and stops
+with an error if a visit within the jump could clamp one of them, with the unit's limit or the specified one.
+The last 175 ticks before the entry run in full, from 62 ticks before the first stored time could be clamped,
+with 11 visits of the flow. A reference kept in ticks without the 21-bit bound, with the clamps as specified,
+checks every write-back of the flow (dropping, count, count field, drop-next, first-above valid and time), the
+signal in s+5, and every visit's write against the schedule of Gulbene-TM block plan, Scrub and time range. On
+the third revision the visits clamp drop-next to 1,048,544 ticks old each time, and the entry, at d of
+1,048,555 ticks, starts with count 1 and field 1023. The run takes about 1 s.
+
+``make interval-clamp-bad`` runs the same bench on the second revision's RTL, which must fail: ``INTERVAL``
+reads back 65535, a visit finds the clamped drop-next at -1048576 ticks (2^20) and leaves it, and the entry
+takes count 5 where the rule gives 1. It also runs the third revision with the second jump planned to end 40
+ticks beyond the first possible clamp, where the bench must stop at its jump check.
+
 Limits
 ------
 
@@ -356,8 +396,15 @@ Limits
   as specified, random seeds 1 to 200 pass on both revisions. Before the model followed the visits, it
   bounded them, and seeds 3, 9, 15, 16, 21, 24, 26 and 33 of 1 to 40 ended as outside that model with
   ``REVISION`` = 2.
-* ``INTERVAL`` = 65535 is outside the specification (Gulbene-TM block plan, CoDel): a clamped drop-next then
-  reads as 2^20 ticks in the future at the next scrub visit and is not clamped again. No run writes it.
+* From the third revision a write of 65535 to ``INTERVAL`` stores 65534 (Gulbene-TM block plan, Third
+  revision). In the first and second revisions 65535 is stored and is outside the specification (erratum): a
+  clamped drop-next then reads as 2^20 ticks in the future at the next scrub visit and is not clamped again.
+  The top bench writes 65535 only in the ``registers`` run, without traffic, because the consequence needs
+  2^20 ticks. The INTERVAL clamp test at the CoDel unit shows it in one case, one flow with count minus last
+  count 5 and one placement of its drop-next against the visits, and it skips the idle stretches with its
+  jumps; it does not cross the 2^21-tick wrap. No run uses CoDel at an interval of 65534 with traffic at the
+  block's ports, so the step of the control law and the first-above time at that interval are checked at the
+  unit only.
 * The bench's ``reentry`` cases can't tell entry counts of 16 or more apart at their interval. The CoDel unit
   test checks those counts and the count field at the unit's memory ports, and takes drop-next and the
   first-above time from what the unit writes, so it does not check the control-law step or the clamp values.
