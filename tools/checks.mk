@@ -133,3 +133,53 @@ codel-unit-bad: tests/codel/codel_unit_tb.sv
 		> /dev/null; then echo "the CoDel unit check passed the base unit"; exit 1; fi
 	@$(call expect_lines,"MISMATCH" "CODEL UNIT FAIL",$(CASES_DIR)/codel_base.log)
 	@echo "the CoDel unit check failed the base unit, which restarts every entry at 1"
+
+# INTERVAL CLAMP
+
+.PHONY: interval-clamp interval-clamp-bad interval-clamp-registers interval-clamp-registers-bad
+
+# The third revision's register file and CoDel unit, with the CoDel memories in the testbench, in the case of
+# review finding E1: INTERVAL written with 65535 at the register file's access port, an idle flow's drop-next
+# clamped by the scrub at 16 intervals, and a re-entry at count minus last count 5 after the visits that
+# follow. The time counter jumps over idle stretches in which no visit can change a stored time. The second
+# revision, which stores 65535, must fail it with the entry count 5. The same bench with the jump planned past
+# a clamp must stop at its jump check.
+interval_clamp_run = $(CHECK_SIM) $(3) $(1)/clock_gate.sv $(wildcard tb/models/*.v) $(1)/register_file.sv \
+	$(1)/codel_unit.sv tests/codel/interval_clamp_tb.sv --top interval_clamp_tb > $(2) 2>&1
+
+interval-clamp: $(REV3_DESIGN) tests/codel/interval_clamp_tb.sv
+	@mkdir -p $(CHECKS_DIR)/codel
+	@echo "INTERVAL clamp at the CoDel unit, third revision"
+	@$(call judge_run,$(call interval_clamp_run,$(REV3_SRC)/rtl,$(CHECKS_DIR)/codel/interval_clamp.log),$(CHECKS_DIR)/codel/interval_clamp.log,INTERVAL CLAMP)
+
+interval-clamp-bad: $(ECO_DESIGN) $(REV3_DESIGN) tests/codel/interval_clamp_tb.sv
+	@mkdir -p $(CASES_DIR)
+	@if $(call judge_run,$(call interval_clamp_run,$(ECO_SRC)/rtl,$(CASES_DIR)/interval_clamp_revision2.log),$(CASES_DIR)/interval_clamp_revision2.log,INTERVAL CLAMP) \
+		> /dev/null; then echo "the INTERVAL clamp check passed the second revision"; exit 1; fi
+	@$(call expect_lines,"^MISMATCH INTERVAL reads back 65535$(comma) the unit takes 65535$(comma) expected 65534$$" "^MISMATCH scrub visit of flow 100 .* which reads -1048576 ticks old" "^entry flow 100 .* (not recent)$(comma) stored drop-next reads -[0-9]*$(comma) delta 5: count 5 field 1023$(comma) expected count 1 field 1023 MISMATCH$$" "^INTERVAL CLAMP FAIL$$",$(CASES_DIR)/interval_clamp_revision2.log)
+	@if $(call judge_run,$(call interval_clamp_run,$(REV3_SRC)/rtl,$(CASES_DIR)/interval_clamp_jump.log,-GJUMP_MARGIN=-40),$(CASES_DIR)/interval_clamp_jump.log,INTERVAL CLAMP) \
+		> /dev/null; then echo "the INTERVAL clamp check passed a jump past a clamp"; exit 1; fi
+	@$(call expect_lines,"^MISMATCH a jump of .* would pass a visit that clamps" "^INTERVAL CLAMP FAIL$$",$(CASES_DIR)/interval_clamp_jump.log)
+	@echo "the INTERVAL clamp check failed the second revision, whose entry after the visit at 2^20 ticks takes count 5,"
+	@echo "and stopped a jump planned past a clamp"
+
+# The registers run of the third revision's bench writes INTERVAL with 65535 and the values beside it at the
+# AHB port and reads each back. On the second revision's RTL, which stores 65535, it must fail at those
+# read-backs and nowhere else.
+registers_run = $(CHECK_SIM) $(wildcard tb/models/*.v) $(1) $(2)/gulbene_tm_model.sv $(2)/gulbene_tm_tb.sv \
+	--top gulbene_tm_tb +test=registers +period_ns=12.8 > $(3) 2>&1
+
+interval-clamp-registers: $(REV3_DESIGN)
+	@mkdir -p $(CHECKS_DIR)/interval_clamp
+	@echo "registers run of the third revision"
+	@$(call judge_run,$(call registers_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/interval_clamp/registers.log),$(CHECKS_DIR)/interval_clamp/registers.log,BENCH)
+	@grep -x "INTERVAL: a write of 65535 reads back 65534, revision 3 expects 65534" $(CHECKS_DIR)/interval_clamp/registers.log
+
+interval-clamp-registers-bad: $(ECO_DESIGN) $(REV3_DESIGN)
+	@mkdir -p $(CASES_DIR)
+	@if $(call judge_run,$(call registers_run,$(ECO_RTL_FILES),$(REV3_SRC)/tb,$(CASES_DIR)/registers_mixed.log),$(CASES_DIR)/registers_mixed.log,BENCH) \
+		> /dev/null; then echo "the third revision's registers run passed the second revision's RTL"; exit 1; fi
+	@$(call expect_lines,"INTERVAL all ones at 010: expected 0000fffe$(comma) seen 0000ffff" "INTERVAL written with 0000ffff at 010: expected 0000fffe$(comma) seen 0000ffff" "^INTERVAL: a write of 65535 reads back 65535$(comma) revision 3 expects 65534$$" "^BENCH FAIL$$",$(CASES_DIR)/registers_mixed.log)
+	@if grep "^MISMATCH" $(CASES_DIR)/registers_mixed.log | grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$"; then \
+		echo "the registers run failed the second revision's RTL beyond the INTERVAL read-back"; exit 1; fi
+	@echo "the third revision's registers run failed the second revision's RTL at the INTERVAL read-back of 65535 alone"
