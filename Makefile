@@ -332,9 +332,10 @@ endif
 # SIGN-OFF
 
 # Every stage of the three revisions is rebuilt as far as it is out of date, and the whole sign-off runs on the
-# three side by side, each with its own log. The project's own checks then run on each netlist. The target fails
-# if any of them fails, after all have run.
-SIGNOFF_CORES ?= 5
+# three side by side, each with its own log. Three runs of more than three jobs each ran out of memory in the
+# routing check. The project's own checks then run on each netlist. The target fails if any of them fails, after
+# all have run.
+SIGNOFF_CORES ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_rev3
 REVISION_CHECKS := scan-sim xcheck targets equiv

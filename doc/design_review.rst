@@ -3,7 +3,9 @@ Gulbene-TM design review
 
 The plan was reviewed before design work by reading it against the requirements, working concrete cases
 through it and recomputing its budgets. A second review of the plan added cases S1 to S6, and a review of the
-second revision and its ECO, after the ECO scripts had first run, added E1 to E5. Each fault below
+second revision and its ECO, after the ECO scripts had first run, added E1 to E5. A review of the spare cells
+and of the third revision's plan, after a first trial of the spare stage and before the mix and the cluster
+places were fixed, added P1 to P12. Each fault below
 was shown by a failing case, and the plan was changed as the fix column says. The cover column names the
 testbench run (``+test=NAME``, listed in Gulbene-TM verification) or the flow run that covers it.
 
@@ -172,3 +174,94 @@ Findings
      - ``make codel-unit`` raises ``INTERVAL`` during a dropping episode, so that drop-next lies in the
        future, and enters with d from -2824 to -90 ticks and count minus last count of 1 to 1022.
      - ``make codel-unit`` (entries with d below 0)
+   * - P1
+     - The requirements name a base and one change order, and both still store 65535. The clamp's seven cells
+       would fit in the second revision's ECO (134 + 7 of 150 cells), with no spares and no metal-only change,
+       and 630 spare cells serve no function of the base.
+     - high
+     - Kept as a revision of its own: the clamp comes once the second revision's base layers are fixed, so it
+       is made in metal on spares, which the base must then carry. The block plan (Change order, Third
+       revision) says so, and the interface and the plan give the first two revisions' erratum.
+     - ``registers``, ``make interval-clamp``
+   * - P2
+     - The second revision's edit stage ends its repair with ``unset_dont_touch`` on every cell, which also
+       clears it on the spares. Later repair, antenna and fill steps could then size or remove them.
+     - high
+     - The edit stage sets ``dont_touch`` on the spares again, and the second revision's goals allow no
+       removed or resized cell.
+     - sign-off goals ``cells_removed`` and ``cells_resized`` of the second revision, frozen ``placement``;
+       the third revision's edit stage finds all 630 spares free
+   * - P3
+     - The nearness test measured the distance to the registers' mean place, where the stage itself puts the
+       cluster, so it read 0.0 um and could never fail, while bits 12, 6 and 0 of ``INTERVAL`` lay 92 to 142
+       um from that cluster.
+     - medium
+     - The stage measures every named register to its nearest cluster and fails when the 90th percentile is
+       over the bound. The clusters of such a unit are placed by a k-means split of its named registers, three
+       for the register file and three for the CoDel decision.
+     - spare stage, which failed at 142.3 um with two register-file clusters and at 102.4 um with two CoDel
+       clusters
+   * - P4
+     - No cluster near the AHB slave or the register crossing: the nearest lay 920 um from the slave's
+       registers, so a decode fix (an error response to an unmapped address, say) needed two 900 um nets on
+       the fabric clock.
+     - medium
+     - The AHB slave gets one cluster, and 90% of its registers must lie within 300 um of a cluster.
+     - spare stage (90th percentile 269.1 um in the trial)
+   * - P5
+     - The spare flops can't serve a metal-only change, since their clock is tied and the frozen tree can take
+       no sink. The clamp used all three ``nand4_2``, both ``and2_2`` and the ``or4_2`` of its cluster, so a
+       second fix of the same kind had no full cluster within 100 um, and a compare with more than three
+       inverted bits did not fit one cluster.
+     - medium
+     - The flops stay tied as planned, and the floorplan notes and integration notes state the limit. The mix
+       has four inverters, and the register file three clusters.
+     - spare report (clusters and mix), the edit stage's count of free spares
+   * - P6
+     - The tie nets carry ``dont_touch``, under which the detailed router cures no antenna. A cure of its own
+       could add a diode, and a met4 antenna has no bridge, since met5 is not a signal layer.
+     - medium
+     - The edit stage clears ``dont_touch`` on the tie nets it takes pins from until the route stage has
+       routed them. The route stage compares every cell after each step and fails on any change.
+     - route stage checks, ``check_antennas`` and sign-off's antenna check on the third revision
+   * - P7
+     - A third-revision stage modelled on the second revision's would remove and place the fill again and
+       legalize and repair cells, each of which the frozen base layers forbid.
+     - medium
+     - The spare stages run no fill removal, fill placement, legalization or repair, and compare every cell's
+       name, master, place and orientation with their input.
+     - both spare stages; sign-off frozen ``base_layers``
+   * - P8
+     - Nothing bounds how much of the routed layout a metal-only change reroutes.
+     - low
+     - A goal of at most 50 rerouted nets: the 26 that the patch opens and room for wires moved aside (38 in all
+       in a trial).
+     - sign-off goal ``nets_rerouted``
+   * - P9
+     - The floorplan notes chose the cluster nearest to the patch's inputs, the plan the one nearest to the
+       register. The input nets also feed other registers, so the two differ.
+     - low
+     - The complete cluster with the least Manhattan distance to the register bits that the patch reads and
+       drives, reported by the edit stage.
+     - edit stage log
+   * - P10
+     - The largest-remainder step skipped every unit that must have a cluster nearby, not only those raised to
+       one, so the scheduler (share 13.72) got 13 while the dequeue unit (1.42) got 2.
+     - low
+     - Clusters are shared out by largest remainder first, and the named units are raised afterwards.
+     - spare report, which lists each unit's share and clusters
+   * - P11
+     - The tie pins alternated between the two tie cells over the whole cluster, so each tie net spanned the
+       cluster and one gate's inputs sat on both.
+     - low
+     - Each cell took the tie on its side of the cluster's centre. Sign-off's routing check then found two
+       contacts of one tie net too close on neighbouring pins of a spare ``nand2_2`` (mcon cut spacing at
+       1308.0, 627.0 um), which the router does not check within a net. A cell's inputs now alternate between
+       the two ties, starting with the nearer one, so no two pins of a cell share a net.
+     - floorplan check (every spare input on a tie), sign-off routing check
+   * - P12
+     - The stage printed one round too many, the notes named the resets among the nets left out by name though
+       only their width leaves them out, and a row's last cell could pass the row width.
+     - low
+     - Corrected in the stage and the floorplan notes.
+     - spare stage log

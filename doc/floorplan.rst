@@ -240,8 +240,10 @@ spare. The legalizer moves only the spare cells into free sites near their place
 locked. The stage writes the clusters, their units, boxes and distances to
 ``build/gulbene_tm/reports/spare_cells.rpt``.
 
-Every input of a spare cell goes to the low output of the tie cell on its side of the cluster, the clock, scan
-input, scan enable and reset of the flops too, so the reset flop is held in reset. The outputs stay open. The
+Every input of a spare cell goes to the low output of one of the cluster's two tie cells, the clock, scan
+input, scan enable and reset of the flops too, so the reset flop is held in reset. A cell's inputs alternate
+between the two ties, starting with the nearer one, because two contacts of one net on neighbouring pins broke
+the cut spacing at sign-off. The outputs stay open. The
 tie nets and the spare cells carry ``dont_touch``, so that no later repair buffers, sizes or removes them, and
 the second revision's ECO keeps it on them. A spare flop is clocked by no tree, so using one adds a clock sink,
 which the frozen clock tree of a metal-only change does not allow. It serves only a change that also rebuilds

@@ -160,8 +160,9 @@ dict for {unit count} $clusters_of {
 # CELLS
 
 # Each cluster holds the mix in a block of rows around its place, with a tie cell on either side whose low
-# output holds every input of the cells on its half, the clock and scan pins of the flops too. All outputs stay
-# open.
+# outputs hold every input, the clock and scan pins of the flops too. A cell's inputs alternate between the two
+# ties, starting with the nearer, because two contacts of one net on neighbouring pins broke the cut spacing.
+# All outputs stay open.
 proc master {name} {
     set found [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
     if {$found eq "NULL"} { fail "no master sky130_fd_sc_hd__$name" }
@@ -218,6 +219,7 @@ foreach place $places {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             $iterm connect [lindex $ties $side]
+            set side [expr {1 - $side}]
             incr pins
         }
     }

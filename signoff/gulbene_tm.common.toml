@@ -66,6 +66,8 @@ reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that 
 
 # STRUCTURE
 
+# The spare cells' tied inputs and open outputs raise no structure item, so none is listed for them.
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

@@ -37,8 +37,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch's sixteen input nets, the old data net of bit 0, the patch's own nets and the tie nets it takes pins
-# from, with room for wires that the router moves aside.
+# The patch's sixteen input nets, the old data net of bit 0, its seven own nets and the two tie nets it takes pins
+# from are 26. The router also moves aside some wires of nets nearby: a trial changed 38 nets in all.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 50
