@@ -234,8 +234,37 @@ u_scheduler         1        all                                                
 u_ahb_slave         1        all                                                  300 um
 =================== ======== ==================================================== ========
 
+The clusters of the base (from ``build/gulbene_tm/reports/spare_cells.rpt``, release 1.1 run):
+
+======== ================ ============ ========== ========================================
+Cluster  Unit             Centre, um   Size, um   Placed by
+======== ================ ============ ========== ========================================
+0        u_enqueue_unit   1250, 1489   59 x 14    share of the unit's logic
+1        u_register_file  859, 605     40 x 24    configuration registers
+2        u_register_file  1075, 747    37 x 24    configuration registers
+3        u_register_file  1249, 737    38 x 22    configuration registers
+4        top              1651, 1004   39 x 16    share of the top level's logic
+5        u_ahb_slave      181, 369     36 x 19    AHB decode
+6        u_codel_unit     1295, 620    52 x 22    CoDel decision registers
+7        u_codel_unit     1432, 703    40 x 19    CoDel decision registers
+8        u_codel_unit     1642, 632    42 x 24    CoDel decision registers
+9        u_dequeue_unit   1670, 1926   79 x 6     share of the unit's logic (see below)
+10       u_scheduler      1851, 1096   36 x 22    scheduler registers, then share
+11       u_scheduler      1476, 1336   38 x 27    share of the unit's logic
+12       u_scheduler      1579, 816    39 x 22    share of the unit's logic
+13       u_scheduler      1682, 1336   39 x 27    share of the unit's logic
+14       u_scheduler      1830, 823    41 x 24    share of the unit's logic
+15       u_scheduler      1612, 1073   38 x 19    share of the unit's logic
+16       u_scheduler      1915, 1357   37 x 22    share of the unit's logic
+17       u_scheduler      2024, 1098   42 x 19    share of the unit's logic
+18       u_scheduler      2137, 1315   39 x 19    share of the unit's logic
+19       u_scheduler      2082, 899    38 x 24    share of the unit's logic
+20       u_scheduler      2248, 1111   38 x 24    share of the unit's logic
+======== ================ ============ ========== ========================================
+
 The scheduler's registers spread over the whole region under the flow tables, which its share of clusters
-covers. The AHB slave is small and spread along the west edge, and its fabric clock leaves a 300 um net time to
+covers. The dequeue unit's centre falls on a flow table, so the legalizer spread its cluster along two rows of
+the north band above it. The AHB slave is small and spread along the west edge, and its fabric clock leaves a 300 um net time to
 spare. The legalizer moves only the spare cells into free sites near their places, with every other cell
 locked. The stage writes the clusters, their units, boxes and distances to
 ``build/gulbene_tm/reports/spare_cells.rpt``.
