@@ -331,24 +331,27 @@ endif
 
 # SIGN-OFF
 
-# Every stage of the three revisions is rebuilt as far as it is out of date, and the whole sign-off runs on the
-# three side by side, each with its own log. Three runs of more than three jobs each ran out of memory in the
-# routing check. The project's own checks then run on each netlist. The target fails if any of them fails, after
-# all have run.
-SIGNOFF_CORES ?= 3
+# Every stage of the three revisions is rebuilt as far as it is out of date, and the whole sign-off runs on each,
+# each with its own log. The base and the second revision run side by side and the third after them: three side
+# by side ran out of memory (47 GB) even at three jobs each. The project's own checks then run on each netlist.
+# The target fails if any of them fails, after all have run.
+SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_rev3
+SIGNOFF_BATCHES := $(DESIGN),$(DESIGN)_eco $(DESIGN)_rev3
 REVISION_CHECKS := scan-sim xcheck targets equiv
 
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS) eco-views rev3-views
 	@mkdir -p build/signoff
-	status=0; pids=; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
-			> build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	status=0; \
+	for batch in $(SIGNOFF_BATCHES); do \
+		pids=; \
+		for config in $${batch//,/ }; do \
+			signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
+				> build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.log; done; \
+	for batch in $(SIGNOFF_BATCHES); do for config in $${batch//,/ }; do cat build/signoff/$$config.log; done; done; \
 	for check in scan-sim xcheck targets; do make --no-print-directory $$check || status=1; done; \
 	for check in $(REVISION_CHECKS); do $(ECO_MAKE) EQUIV_ODB=$(ECO_BUILD)/14_eco_route.odb $$check || status=1; done; \
 	for check in $(REVISION_CHECKS); do $(REV3_MAKE) EQUIV_ODB=$(REV3_BUILD)/16_spare_route.odb $$check || status=1; done; \

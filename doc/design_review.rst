@@ -177,11 +177,13 @@ Findings
    * - P1
      - The requirements name a base and one change order, and both still store 65535. The clamp's seven cells
        would fit in the second revision's ECO (134 + 7 of 150 cells), with no spares and no metal-only change,
-       and 630 spare cells serve no function of the base.
+       630 spare cells serve no function of the base, and a new stage changes the scripts of a design that an
+       ECO has frozen.
      - high
      - Kept as a revision of its own: the clamp comes once the second revision's base layers are fixed, so it
-       is made in metal on spares, which the base must then carry. The block plan (Change order, Third
-       revision) says so, and the interface and the plan give the first two revisions' erratum.
+       is made in metal on spares, which the base must then carry, and the base and the second revision are
+       built again with them. The block plan (Change order, Third revision) says so, the interface and the
+       plan give the first two revisions' erratum, and release 1.0.1 stays buildable from its own commit.
      - ``registers``, ``make interval-clamp``
    * - P2
      - The second revision's edit stage ends its repair with ``unset_dont_touch`` on every cell, which also
