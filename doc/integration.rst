@@ -3,8 +3,7 @@ Gulbene-TM integration notes
 
 `gulbene_tm` is a hard block of 2978.96 by 2135.20 um on sky130hd. Its ports, registers and behaviour are in
 Gulbene-TM interface. These notes give what the chip needs to place, power, clock and test it. The figures are
-from the records Fifth whole sign-off run and Release run, which
-have the same base layout, unless a line names another.
+from the record Release 1.1 run, on the base with its spare cells, unless a line names another.
 
 Views
 -----
@@ -12,10 +11,12 @@ Views
 ``make handoff`` writes, from the final database of a revision, the abstract LEF, Liberty timing models at
 ss_100C_1v60 and ff_n40C_1v95 (each written in a session with only that corner loaded), the netlist, SPEF at
 both corners and the SDC of the functional mode. The second revision's views are built by ``make eco-views``
-under ``build/gulbene_tm_eco/handoff``. ``make handoff-readback`` reads the LEF and each Liberty in a fresh
-session of the open tools with the kit's views, places the block in a top of its own and times a register
-path through it. On the views of both revisions in the release run it found the 276 pins in both views with
-the same names and directions, every pin with a shape, and every top register path met at both corners.
+under ``build/gulbene_tm_eco/handoff``, and the third revision's by ``make rev3-views`` under
+``build/gulbene_tm_rev3/handoff``. ``make handoff-readback`` reads the LEF and each Liberty in a fresh session
+of the open tools with the kit's views, places the block in a top of its own and times a register path
+through it. On the views of all three revisions of the release 1.1 layout it found the 276 pins in both views
+with the same names and directions, every pin with a shape, and the 20 top register paths met at both
+corners.
 
 The Liberty models hold the functional mode only. ``scan_en``, ``test_mode`` and ``ahb_htrans[0]`` have no
 arc (the first two are held by case analysis, the last is not read), and ``core_rst_n`` has a setup arc only,
@@ -47,23 +48,24 @@ y = 29.68 + 81.6 k um and VSS at y = 70.48 + 81.6 k um (k = 0 to 25), 26 of each
 pins and are meant to be the chip's met5 grid over the block, joined at both ends or along their length.
 Signals use met1 to met4 only. The block's own static drop on the workload is 0.121% on VDD and 0.120% on VSS
 with the straps held at the supply, so of the 2% budget per rail the chip grid may take the rest. The power on
-the workload at tt is 142.2 mW, of which the nine SRAMs are 111.0 mW. Both figures rest on the SRAMs' typical
+the workload at tt is 141.1 mW, of which the nine SRAMs are 111.0 mW. Both figures rest on the SRAMs' typical
 view and the 8 mW per macro of the limits, so they are estimates.
 
 Clocks
 ------
 
 Both clocks enter as ports. The latencies below are from the port to the register clock pins, with sign-off's
-parasitics and no derate (``make clock-trees``).
+parasitics of each corner and no derate (``scripts/clock_trees.tcl`` with ``SPEF`` set, one corner a run). The
+port skew is sign-off's.
 
 ==========  ============  ==========================  ==========  ================
 clock       corner        insertion min/mean/max      skew        port skew
 ==========  ============  ==========================  ==========  ================
-core_clk    ss_100C_1v60  3.794 / 3.958 / 4.099 ns    0.306 ns    0.164 ns
-core_clk    tt_025C_1v80  2.099 / 2.213 / 2.321 ns    0.222 ns    0.114 ns
-core_clk    ff_n40C_1v95  1.396 / 1.479 / 1.552 ns    0.156 ns    0.071 ns
-ahb_hclk    ss_100C_1v60  mean 0.876 ns               0.010 ns    0.005 ns
-ahb_hclk    ff_n40C_1v95  mean 0.336 ns               0.005 ns    0.003 ns
+core_clk    ss_100C_1v60  3.451 / 3.670 / 3.875 ns    0.424 ns    0.218 ns
+core_clk    tt_025C_1v80  1.908 / 2.052 / 2.169 ns    0.261 ns    0.144 ns
+core_clk    ff_n40C_1v95  1.280 / 1.368 / 1.441 ns    0.161 ns    0.087 ns
+ahb_hclk    ss_100C_1v60  mean 0.874 ns               0.011 ns    0.006 ns
+ahb_hclk    ff_n40C_1v95  mean 0.337 ns               0.006 ns    0.003 ns
 ==========  ============  ==========================  ==========  ================
 
 The SRAM clock pins sit on the core_clk tree inside the registers' range. The Liberty models carry the tree
@@ -117,7 +119,7 @@ Estimates
 
 The SRAMs have a typical Liberty view only. Every path that touches them is timed with that view and a 10%
 derate, so those slacks are estimates (the worst SRAM read path, from the falling edge at ``u_desc_mem3`` into
-its capture flop, has +3.441 ns at ss). The SRAMs' power is taken as 8 mW each.
+its capture flop, has +3.235 ns at ss). The SRAMs' power is taken as 8 mW each.
 
 Left to the chip
 ----------------
@@ -127,16 +129,38 @@ Left to the chip
 * The met5 grid beyond the block and its connection to the straps.
 * Input drivers and output loads within the budgets above.
 
+Spare cells
+-----------
+
+The base holds 21 clusters of spare cells for late metal-only fixes, 630 logic cells and 42 tie cells in all,
+each named ``spare<cluster>_<cell>_<n>`` and fixed in place (Gulbene-TM floorplan, Spare cells, which lists the
+mix and where each cluster sits). Every input of a spare sits on a tie cell's low output and every output is
+open. The chip must keep them: a netlist or layout step that removes cells with open outputs, or ties that
+drive only such cells, would remove them, and the block's LVS and equivalence both include them. Their two scan
+flops a cluster are in no chain and have their clock tied, so the timer reports 42 unclocked clock pins, all of
+spare flops. Using a spare flop adds a clock sink, which a metal-only change with the clock tree frozen does not
+allow. The third revision uses seven spares of cluster 3, and 623 are left.
+
 Second revision
 ---------------
 
 The second revision (the change order's re-entry rule) is an ECO of the routed base. It has the same outline,
-pins, pin order, power grid, clock tree and scan chains. Sign-off's frozen check holds the ports, pins, pin
-order, outline, clock tree, the place of every base cell and macro, met5 and via4 to the base. The grid's met4 straps and met1 rails share their layers
-with signals, so its grid check and LVS cover them, and the scan shift against the base's chain report covers
-the chains.
-It adds 134 cells in the CoDel logic (104 of the re-entry logic, one tie cell and 29 buffers), moves and resizes
-no base cell, and reroutes 348 nets. Its slack at sign-off is +0.187 ns for setup at ss and +0.062 ns for hold
-at ff, its drop and power are those of the base (Release run). Its views replace
-the base's one for one. Software can't tell the revisions apart by a register: the ``ID`` register is the
-same.
+pins, pin order, power grid, clock tree, scan chains and spare cells. Sign-off's frozen check holds the ports,
+pins, pin order, outline, clock tree, the place of every base cell and macro, met5 and via4 to the base. The
+grid's met4 straps and met1 rails share their layers with signals, so its grid check and LVS cover them, and
+the scan shift against the base's chain report covers the chains. It adds 130 cells in the CoDel logic (104 of
+the re-entry logic, one tie cell and 25 buffers), removes, moves and resizes no base cell, and reroutes 371
+nets. Its slack at sign-off is +0.216 ns for setup at ss and +0.075 ns for hold at ff, and its drop and power
+are those of the base. Its views replace the base's one for one.
+
+Third revision
+--------------
+
+The third revision (the ``INTERVAL`` clamp) is a metal-only change of the second revision's routed layout. Its
+seven cells are spares of cluster 3, so every cell, fill and tie cell keeps its master and place, and only
+met1 to met4 and their vias change. Sign-off's frozen check holds the ports, pins, pin order, outline, clock
+tree, the cells and fill of every layer below the metal, met5 and via4 to the second revision, with 0 cells
+added, removed, moved or resized and 45 nets rerouted. Its slack at sign-off is +0.215 ns for setup at ss and
++0.075 ns for hold at ff, and its drop and power are those of the base. Its views replace the second
+revision's one for one. Software can't tell the revisions apart by a register: the ``ID`` register is the same
+in all three.

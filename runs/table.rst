@@ -36,4 +36,10 @@ scrub model (bench)     simulation      n/a       n/a       n/a       n/a       
 release 1.0.1 (clean,   GDS, sign-off   +0.420 /  0         +0.062 /  0         0         6.253 mm2     signoff_release2.rst
 both revisions)         SIGNOFF PASS    +0.187              +0.062                        core, 47.4%
                                                             (ff)
+spare trial (first      GDS, partial    passed,   0         passed,   not run   1 (mcon,  6.253 mm2     signoff_release11.rst
+ties, base)             sign-off        not read            not read            router 0) core
+release 1.1 (clean,     GDS, sign-off   +0.334 /  0         +0.075 /  4 / 12 /  0         6.253 mm2     signoff_release11.rst
+three revisions)        SIGNOFF PASS    +0.216 /            +0.075 /  2 (global           core, 47.5%
+                                        +0.215              +0.075    route)
+                                                            (ff)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
