@@ -361,9 +361,9 @@ tree left as they are (``flow/13_eco_edit.tcl``, ``flow/14_eco_route.tcl``):
 * The edit stage removes the fill, adds the patch cells and one tie cell, moves the pins over, and places
   each new cell at the mean place of the CoDel pins it connects, with registers of other units left out.
   The legalizer moves only new cells while every base cell is locked, and sign-off's frozen check holds the
-  place of every base cell and macro. Sizing of the new cells, and buffers
-  only on the new nets, then close timing with every base cell untouched, to 0.1 ns short of zero by the
-  flow's estimate, which reads about 0.3 ns low at the slow corner.
+  place of every base cell and macro, the spares among them. Sizing of the new cells, and buffers only on the
+  new nets, then close timing with every base cell untouched, to 0.1 ns short of zero by the flow's estimate,
+  which reads about 0.3 ns low at the slow corner. The spares keep their ``dont_touch`` throughout.
 * The route stage routes the opened nets incrementally, repairs antennas, and puts the fill back.
 
 The change adds no register, so no clock leaf or scan chain changes, and the scan chain report of the base
@@ -386,8 +386,10 @@ Checks
 * macros that face each other across less than 60 um, a macro closer than 20 um to the core edge without being
   flush, a cell inside a macro halo, a narrow channel without a soft blockage, or the CoDel area over its density;
 * a port on the wrong edge or layer, the north ports out of order, or ``core_clk`` away from the north centre;
-* a plain flop or latch, a flop with ``SCE`` off ``scan_en``, a chain that branches, stops, crosses clocks or ends
-  on a synchronizer's first stage, a flop in no chain, or core chains that differ by more than one flop;
+* a plain flop or latch, a flop with ``SCE`` off ``scan_en``, a chain that branches, stops, crosses clocks or
+  ends on a synchronizer's first stage, a flop in no chain (spare flops apart), or core chains that differ by
+  more than one flop;
+* a spare cell that is not fixed or has an input off its tie cells, or no spare cell at all;
 * signal or clock routing above met4, or supply straps on layers other than met1, met4 and met5.
 
 ``make check-floorplan-bad`` plants one fault of each kind in a copy of the placed design
