@@ -1,5 +1,4 @@
-// Self-checking testbench of the INTERVAL clamp at the CoDel unit, in the case of review finding E1: INTERVAL
-// written with 65535, an idle flow's drop-next clamped by the scrub, and a re-entry after the next visit.
+// Self-checking testbench of the INTERVAL clamp at the CoDel unit, in the case of review finding E1.
 `timescale 1ns/1ps
 
 module interval_clamp_tb #(
