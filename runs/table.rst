@@ -25,7 +25,7 @@ routed, sign-off 3      GDS, sign-off   +0.355    0         +0.100    0         
 routed, sign-off 4      GDS, sign-off   +0.420    0         +0.062    0         0         6.253 mm2     routed_full4.rst
                                                               (ff)                        core, 47.4%
 routed, sign-off 5      GDS, sign-off   +0.420    0         +0.062    0         0         6.253 mm2     signoff_clean.rst
-(clean checkout)        SIGNOFF PASS                        (ff)                        core, 47.4%
+(clean checkout)        SIGNOFF PASS                        (ff)                          core, 47.4%
 ECO trials 1 to 4       ECO edit        -6.6 to   n/a       n/a       n/a       not run   +104 to 178   eco_structure.rst
                                         -0.10                                             cells
                                         (est.)
@@ -36,10 +36,10 @@ scrub model (bench)     simulation      n/a       n/a       n/a       n/a       
 release 1.0.1 (clean,   GDS, sign-off   +0.420 /  0         +0.062 /  0         0         6.253 mm2     signoff_release2.rst
 both revisions)         SIGNOFF PASS    +0.187              +0.062                        core, 47.4%
                                                             (ff)
-spare trial (first      GDS, partial    passed,   0         passed,   not run   1 (mcon,  6.253 mm2     signoff_release11.rst
-ties, base)             sign-off        not read            not read            router 0) core
+spare trial (first      GDS, partial    passed,   0         passed,   not run   1 (mcon)  6.253 mm2     signoff_release11.rst
+ties, base)             sign-off        not read            not read            router 0  core
 release 1.1 (clean,     GDS, sign-off   +0.334 /  0         +0.075 /  4 / 12 /  0         6.253 mm2     signoff_release11.rst
-three revisions)        SIGNOFF PASS    +0.216 /            +0.075 /  2 (global           core, 47.5%
-                                        +0.215              +0.075    route)
-                                                            (ff)
+three revisions)        SIGNOFF PASS    +0.216 /            +0.075 /  2                   core, 47.5%
+                                        +0.215              +0.075    (global
+                                                            (ff)      route)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
