@@ -226,7 +226,35 @@ margins: scripts/margins.tcl
 	$(call margin_run,ff_n40C_1v95,fast,min,0.1)
 	grep -h "endpoints within" -A12 $(MARGINS)/max_ss_100C_1v60.rpt $(MARGINS)/min_ff_n40C_1v95.rpt | grep -v "^ *[0-9]"
 
-.PHONY: clock-trees congestion handoff-readback margins
+# Correlation of the flow's extraction with sign-off's on the same routed database: the endpoints near their
+# limits timed once with sign-off's SPEF and once with the flow's, and the clock trees at ss with each. Each
+# session loads one corner. Figures land in $(SIGNOFF_RUN_DIR)/correlation.
+CORRELATION = $(SIGNOFF_RUN_DIR)/correlation
+correlation_spef = $(if $(filter signoff,$(1)),$(SIGNOFF_RUN_DIR)/parasitics/$(2).spef,$(FINAL)/$(DESIGN).$(3).spef)
+correlation_margin_run = ODB=$(SIGNOFF_RUN_DIR)/layout/final.odb SPEF=$(call correlation_spef,$(1),$(2),$(3)) \
+	LIBS="$(CELLS_DIR)/lib/sky130_fd_sc_hd__$(2).lib $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+	SDC_HELPER=/opt/signoff/sdc.tcl SDC=$(FUNC_SDC) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) SIGNOFF_MODE=func SIDE=$(4) \
+	BOUND=$(5) REPORT=$(CORRELATION)/$(1)_$(4)_$(2).rpt openroad -exit -no_splash scripts/margins.tcl \
+	> $(CORRELATION)/$(1)_$(4)_$(2).log 2>&1
+correlation_tree_run = $(FLOW_ENV) TYPICAL_LIB=$(TYPICAL_LIB) STAGE=clock_trees CORNER=slow INPUT=$(FINAL)/$(DESIGN).odb \
+	$(if $(filter signoff,$(1)),SPEF=$(SIGNOFF_RUN_DIR)/parasitics/ss_100C_1v60.spef) \
+	REPORT=$(CORRELATION)/clock_trees_slow_$(1).rpt $(PNR_RUN) scripts/clock_trees.tcl \
+	> $(CORRELATION)/clock_trees_slow_$(1).log 2>&1
+
+correlation: scripts/margins.tcl scripts/clock_trees.tcl
+	@mkdir -p $(CORRELATION)
+	$(call correlation_margin_run,signoff,ss_100C_1v60,slow,max,0.5)
+	$(call correlation_margin_run,signoff,ff_n40C_1v95,fast,min,0.1)
+	$(call correlation_tree_run,signoff)
+	$(call correlation_margin_run,flow,ss_100C_1v60,slow,max,0.5)
+	$(call correlation_margin_run,flow,ff_n40C_1v95,fast,min,0.1)
+	$(call correlation_tree_run,flow)
+	@for source in signoff flow; do for side in max_ss_100C_1v60 min_ff_n40C_1v95; do \
+		echo "$$side, $$source SPEF:"; grep "endpoints within\|worst" $(CORRELATION)/$${source}_$$side.rpt; done; \
+		echo "core_clk at ss, $$source SPEF:"; grep -m1 -A1 "^  group" $(CORRELATION)/clock_trees_slow_$$source.rpt | tail -1; \
+	done
+
+.PHONY: clock-trees congestion handoff-readback margins correlation
 clock-trees: $(CLOCK_REPORTS)
 congestion: $(CONGESTION).rpt runs/congestion.png
 handoff-readback: $(HANDOFF_READBACK)
