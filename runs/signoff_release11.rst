@@ -153,8 +153,10 @@ three runs side by side at four and five jobs.
 Not run
 -------
 
-The make target in its new order (two configurations side by side, then the third) has not run in one piece.
-The margins and correlation of the fifth whole sign-off run were not run again on this layout.
+The make target in its new order (two configurations side by side, then the third) did not run in one piece
+in this run; it did later, at commit 3ee1624, with the same figures (run record Release 1.1 run in one
+piece), which also gives the correlation of the flow's extraction on this layout. The margins of the fifth
+whole sign-off run were not run again on this layout apart from those correlation sessions.
 
 Release runs
 ------------

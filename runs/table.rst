@@ -42,4 +42,8 @@ release 1.1 (clean,     GDS, sign-off   +0.334 /  0         +0.075 /  4 / 12 /  
 three revisions)        SIGNOFF PASS    +0.216 /            +0.075 /  2                   core, 47.5%
                                         +0.215              +0.075    (global
                                                             (ff)      route)
+release 1.1 in one      GDS, sign-off   +0.334 /  0         +0.075 /  4 / 12 /  0         6.253 mm2     signoff_release11_onepiece.rst
+piece (clean, three     SIGNOFF PASS    +0.216 /            +0.075 /  2                   core, 47.5%
+revisions)                              +0.215              +0.075    (global
+                                                            (ff)      route)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
