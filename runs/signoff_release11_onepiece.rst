@@ -66,6 +66,9 @@ third's (five jobs each) side by side::
     SIGNOFF PASS gulbene_tm_rev3: 31 passed; not applicable: rebuilt, levels, faults
     exit 0 seconds 4175
 
+A CI rehearsal in a clean clone of commit 0fa8fa2 (this record without this paragraph) with an empty ``HOME``
+ran ``.ci/run``: 19 passed, 0 failed, 1,623 s.
+
 Correlation
 -----------
 
