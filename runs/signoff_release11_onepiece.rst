@@ -101,5 +101,7 @@ the south-west (3.875 ns).
 Not run
 -------
 
-The hand-off views were not read back in this run (``make handoff-readback``), and the margins target was not
-run apart from the correlation sessions above.
+The make run does not read the hand-off views back. ``make handoff-readback`` ran after it on the base's
+views of the same build: 276 pins in the LEF and in each Liberty with the same names and directions, none
+without a shape, and the 20 top register paths met at both corners. The second and third revisions' views
+were not read back in this build. The margins target was not run apart from the correlation sessions above.
