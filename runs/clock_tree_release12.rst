@@ -132,6 +132,46 @@ The power fell at the leaves: fewer buffers, most of them smaller. The builder p
 drives the same wire, and the mean insertion rose from 4.293 to 4.454 ns (register skew 0.305 ns, clock power
 9.39 mW by the timer, setup +0.092 ns, hold +0.045 ns). It was not kept.
 
+The fit made again on this base
+-------------------------------
+
+``make rc-fit`` on the base built from 1f06e9a and its sign-off run, in a scratch copy (not committed), moved
+the slow corner's values by up to a fifth (met3 resistance 0.837 to 0.673 ohm a micron, met4 0.334 to 0.408;
+capacitance within 4%). On that same layout the refitted global-route estimate (``make correlation``, source
+fitted) read worst setup at ss +0.213 ns against sign-off's +0.206 and worst hold at ff -0.022 against +0.031
+(-0.053), but the core_clk arrivals +0.078 ns late on average and +0.475 at worst, 3,422 of 4,153 registers
+beyond 0.05 ns. The fit's own summary gives the cause: it over-estimates the clock nets' capacitance by 17%
+(median of 326 nets without a non-default rule) where the signal nets come out 7.5% high, and per-layer values
+cannot tell the two apart. The 15 nets on the tree's non-default rule come out 2% high; they are not the cause.
+
+Trial 20 rebuilt the base from synthesis with the refitted values. The tree builder then made 431 clock cells
+(342 in trial 18); the global-route estimate read setup -0.354 ns at ss before the routed stages, and on the
+routed layout with the open extractor's SPEF the balance found a mean arrival of 4.908 ns (4.044 in the
+release 1.2 base) and left setup +0.306 ns at ss and hold +0.094 ns at ff. The mean insertion moves further
+from its target of 2.5 ns, and 89 more clock cells raise the clock power; neither sign-off nor the timer's
+power was run on it. It was not kept: release 1.2 keeps the fit made on release 1.1's base, and the estimates
+of release 1.2 stay outside 0.05 ns of sign-off's in the arrivals.
+
+Overflow of the second revision and the AHB slave's cluster
+-----------------------------------------------------------
+
+The second revision's incremental route on the release 1.2 base leaves 5 gcells over (the project's
+congestion report, grid of the ECO's database): met1 at (1476.6, 814.2) and (1621.5, 627.9), met2 at
+(1518.0, 814.2), (1538.7, 1248.9) and (1538.7, 1255.8) um, each with one wire more than its free tracks. Four
+of them lie among the scheduler's registers and logic, where the blockages alone take every track of that
+layer (resource 0 in the report) and one wire of the route crosses or reaches the gcell; the fifth is at the
+west edge of the CoDel unit's third spare cluster (box 1625.2 to 1663.4 by 620.2 to 644.6 um), among its
+inverters, gates and tie, with one free track and two wires. The detailed router routes all five with no
+violation. A second scratch script listed the supply shapes in four of the five: three hold the via stack
+of a met4 supply strap down to the met1 rails ((1518.0, 814.2), (1538.7, 1248.9) and (1621.5, 627.9)), and
+(1476.6, 814.2) holds only the rails, among a row of ``nand2_1`` cells. No fix was tried.
+
+By a scratch script on the base's final database (not committed), the AHB slave's 93 flip-flops spread over
+250 by 520 um along the west edge (x 10 to 259 um, y 166 to 688 um). Over a grid of 10 um, no single point
+lies within 100 um of more than 34% of them, and the best 90th percentile is 255 um (the cluster's place gives
+282 um by the same count). One cluster cannot be within 100 um of most of its registers; two would reach 69%.
+The spare plan keeps one cluster there, within 300 um.
+
 Hand-off views
 --------------
 
