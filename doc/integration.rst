@@ -3,7 +3,8 @@ Gulbene-TM integration notes
 
 `gulbene_tm` is a hard block of 2978.96 by 2135.20 um on sky130hd. Its ports, registers and behaviour are in
 Gulbene-TM interface. These notes give what the chip needs to place, power, clock and test it. The figures are
-from the record Release 1.1 run, on the base with its spare cells, unless a line names another.
+those of release 1.2, from the run record Release 1.2 run in one piece, on the base, unless a line names
+another.
 
 Views
 -----
@@ -13,10 +14,11 @@ ss_100C_1v60 and ff_n40C_1v95 (each written in a session with only that corner l
 both corners and the SDC of the functional mode. The second revision's views are built by ``make eco-views``
 under ``build/gulbene_tm_eco/handoff``, and the third revision's by ``make rev3-views`` under
 ``build/gulbene_tm_rev3/handoff``. ``make handoff-readback`` reads the LEF and each Liberty in a fresh session
-of the open tools with the kit's views, places the block in a top of its own and times a register path
-through it. On the views of all three revisions of the release 1.1 layout it found the 276 pins in both views
-with the same names and directions, every pin with a shape, and the 20 top register paths met at both
-corners.
+of the open tools with the kit's views, places the block in a top of its own and times a register path through
+it. Its command, run on the views of each of the three revisions of release 1.2, found the 276 pins in both
+views with the same names and directions, every pin with a shape, and the 20 top register paths met at both
+corners. Each Liberty carries its own corner's delays: the clock-to-output arc of ``deq_valid`` starts at 5.248
+ns in the ss view and 1.792 ns in the ff view.
 
 The Liberty models hold the functional mode only. ``scan_en``, ``test_mode`` and ``ahb_htrans[0]`` have no
 arc (the first two are held by case analysis, the last is not read), and ``core_rst_n`` has a setup arc only,
@@ -48,16 +50,17 @@ y = 29.68 + 81.6 k um and VSS at y = 70.48 + 81.6 k um (k = 0 to 25), 26 of each
 pins and are meant to be the chip's met5 grid over the block, joined at both ends or along their length.
 Signals use met1 to met4 only. The block's own static drop on the workload is 0.121% on VDD and 0.120% on VSS
 with the straps held at the supply, so of the 2% budget per rail the chip grid may take the rest. The power on
-the workload at tt is 141.1 mW, of which the nine SRAMs are 111.0 mW. Both figures rest on the SRAMs' typical
+the workload at tt is 139.0 mW, of which the nine SRAMs are 111.0 mW. Both figures rest on the SRAMs' typical
 view and the 8 mW per macro of the limits, so they are estimates.
 
 Clocks
 ------
 
 Both clocks enter as ports. The latencies below are sign-off's mean arrival at the registers of each clock at
-each corner, with its own parasitics and no derate, on the release 1.2 base of main (README, Release), which
-is not released; the spread at ss is from ``make clock-levels`` on the same run. Release 1.1's figures are
-those of its own commit.
+each corner, with its own parasitics and no derate, on the release 1.2 base (run record Release 1.2 run in
+one piece); the spread at ss is from ``make clock-levels`` on the same run. The second and third revisions
+keep the base's tree and read within 0.003 ns of these means. Release 1.1's figures are those of its own
+commit.
 
 ==========  ============  ==========================  ==========  ================
 clock       corner        insertion min/mean/max      skew        port skew
@@ -103,7 +106,7 @@ Resets
 
 ``core_rst_n`` resets the core asynchronously and is released through a synchronizer, and ``ahb_hresetn``
 resets the fabric side directly, with recovery and removal timed against ``ahb_hclk`` (removal at least
-+0.181 ns, at ff). Each needs at least two cycles of its own clock, and they may come in either order or
++0.204 ns, at ff). Each needs at least two cycles of its own clock, and they may come in either order or
 together (Gulbene-TM interface, Resets). After ``core_rst_n`` ends, the block initializes its tables for 512
 core cycles, and answers register accesses with ERROR until then.
 
@@ -125,8 +128,9 @@ Estimates
 ---------
 
 The SRAMs have a typical Liberty view only. Every path that touches them is timed with that view and a 10%
-derate, so those slacks are estimates (the worst SRAM read path, from the falling edge at ``u_desc_mem3`` into
-its capture flop, has +3.235 ns at ss). The SRAMs' power is taken as 8 mW each.
+derate, so those slacks are estimates (the worst SRAM read path, from the falling edge at ``u_desc_mem0`` into
+its capture flop, has +4.225 ns at ss by ``make margins`` on the release 1.2 run). The SRAMs' power is taken as
+8 mW each.
 
 Left to the chip
 ----------------
@@ -155,9 +159,9 @@ The second revision (the change order's re-entry rule) is an ECO of the routed b
 pins, pin order, power grid, clock tree, scan chains and spare cells. Sign-off's frozen check holds the ports,
 pins, pin order, outline, clock tree, the place of every base cell and macro, met5 and via4 to the base. The
 grid's met4 straps and met1 rails share their layers with signals, so its grid check and LVS cover them, and
-the scan shift against the base's chain report covers the chains. It adds 130 cells in the CoDel logic (104 of
-the re-entry logic, one tie cell and 25 buffers), removes, moves and resizes no base cell, and reroutes 371
-nets. Its slack at sign-off is +0.216 ns for setup at ss and +0.075 ns for hold at ff, and its drop and power
+the scan shift against the base's chain report covers the chains. It adds 131 cells in the CoDel logic (104 of
+the re-entry logic, one tie cell and 26 buffers), removes, moves and resizes no base cell, and reroutes 337
+nets. Its slack at sign-off is +0.091 ns for setup at ss and +0.031 ns for hold at ff, and its drop and power
 are those of the base. Its views replace the base's one for one.
 
 Third revision
@@ -167,7 +171,7 @@ The third revision (the ``INTERVAL`` clamp) is a metal-only change of the second
 seven cells are spares of cluster 3, so every cell, fill and tie cell keeps its master and place, and only
 met1 to met4 and their vias change. Sign-off's frozen check holds the ports, pins, pin order, outline, clock
 tree, the cells and fill of every layer below the metal, met5 and via4 to the second revision, with 0 cells
-added, removed, moved or resized and 45 nets rerouted. Its slack at sign-off is +0.215 ns for setup at ss and
-+0.075 ns for hold at ff, and its drop and power are those of the base. Its views replace the second
+added, removed, moved or resized and 35 nets rerouted. Its slack at sign-off is +0.094 ns for setup at ss and
++0.032 ns for hold at ff, and its drop and power are those of the base. Its views replace the second
 revision's one for one. Software can't tell the revisions apart by a register: the ``ID`` register is the same
 in all three.

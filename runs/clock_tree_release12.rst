@@ -155,8 +155,8 @@ of release 1.2 stay outside 0.05 ns of sign-off's in the arrivals.
 Trial 21 rebuilt the base from synthesis in a scratch clone with the committed flow and fit, and the tree
 builder's ``-distance_between_buffers 300`` added to its arguments, to have the builder buffer the core_clk
 port's 1 mm wire as it builds. It buffered every long branch: 508 clock cells, a routed mean arrival of 6.519
-ns before the balance, setup +0.097 ns at ss and hold +0.114 ns at ff by the open extractor. Not kept; sign-
-off was not run on it.
+ns before the balance, setup +0.097 ns at ss and hold +0.114 ns at ff by the open extractor. Not kept;
+sign-off was not run on it.
 
 Overflow of the second revision and the AHB slave's cluster
 -----------------------------------------------------------

@@ -49,7 +49,15 @@ revisions)                              +0.215              +0.075    (global
 tree trials 1 to 18     routed, open    -0.210    n/a       -0.029    1 to 2    0         6.253 mm2     clock_tree_release12.rst
                         extraction      to                  to        tracks              core
                                         +0.286              +0.108
-release 1.2 base        GDS, sign-off   +0.207    0         +0.031    2         0         6.253 mm2     clock_tree_release12.rst
+release 1.2 base        GDS, sign-off   +0.207    0         +0.031    0         0         6.253 mm2     clock_tree_release12.rst
 (tree trial 18, at      SIGNOFF PASS                        (ff)      (global             core, 47.5%
 1f06e9a)                                                              route)
+tree trial 20 (fit      routed, open    +0.306    0         +0.094    not read  not read  6.253 mm2     clock_tree_release12.rst
+made again, not kept)   extraction                          (ff)                          core
+tree trial 21 (buffer   routed, open    +0.097    0         +0.114    not read  not read  6.253 mm2     clock_tree_release12.rst
+distance, not kept)     extraction                          (ff)                          core
+release 1.2 in one      GDS, sign-off   +0.207 /  0         +0.031 /  0 / 5 /   0         6.253 mm2     signoff_release12_onepiece.rst
+piece (clean, three     SIGNOFF PASS    +0.091 /            +0.031 /  0                   core, 47.5%
+revisions, b8402d6)                     +0.094              +0.032    (global
+                                                            (ff)      route)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
