@@ -112,6 +112,9 @@ and third's (five jobs each), the second started beside the end of the base's::
 A scratch build of trial 21 (run record Clock tree plan of release 1.2) ran on five other cores during the
 second and third release runs.
 
+A CI rehearsal in a clean clone of commit 52fc482 (this record without this paragraph) with an empty ``HOME``
+ran ``.ci/run``: 19 passed, 0 failed, 1,201 s.
+
 Not run
 -------
 
