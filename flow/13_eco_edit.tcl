@@ -194,6 +194,19 @@ foreach inst $unplaced {
     $inst setPlacementStatus PLACED
 }
 
+# New cells keep eco_cell_padding sites free on each side while they are legalized, so that they do not pack
+# the rows whose tracks the base's wires take (settings).
+foreach inst $base_insts {
+    set is_base($inst) 1
+}
+proc pad_new_cells {sites} {
+    set names {}
+    foreach inst [$::block getInsts] {
+        if {![info exists ::is_base($inst)]} { lappend names [string map {\\ ""} [$inst getName]] }
+    }
+    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+}
+
 set base_status {}
 foreach inst $base_insts {
     dict set base_status $inst [$inst getPlacementStatus]
@@ -202,8 +215,10 @@ foreach inst $base_insts {
     }
 }
 set_placement_padding -masters $padded_cells -left $padding_sites -right $padding_sites
+pad_new_cells $eco_cell_padding
 detailed_placement
 set_placement_padding -masters $padded_cells -left 0 -right 0
+pad_new_cells 0
 dict for {inst status} $base_status {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus $status
@@ -230,8 +245,10 @@ foreach inst $base_insts {
     $inst setPlacementStatus LOCKED
 }
 set_placement_padding -masters $padded_cells -left $padding_sites -right $padding_sites
+pad_new_cells $eco_cell_padding
 detailed_placement
 set_placement_padding -masters $padded_cells -left 0 -right 0
+pad_new_cells 0
 dict for {inst status} $base_status {
     $inst setPlacementStatus $status
 }
