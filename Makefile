@@ -259,7 +259,8 @@ rc-fit: scripts/rc_features.tcl scripts/fit_rc.py
 # The same layout timed by the layout's own timer on sign-off's SPEF, on the build's SPEF, on the open
 # extractor's SPEF made here from the build's DEF, and on global-route estimates with the fitted values and with
 # release 1.1's, at ss and ff, one corner a session. Each is held against sign-off's SPEF within 0.05 ns: worst
-# setup and every core_clk register's arrival at ss, worst hold at ff.
+# setup and every core_clk register's arrival at ss, worst hold at ff. At ss the gap in clock arrivals is also
+# split into the cell and wire stages of the trees (stages.txt), which is a report and judges nothing.
 CORRELATION = $(SIGNOFF_RUN_DIR)/correlation
 CORRELATION_BOUND := 0.05
 CORRELATION_SOURCES := build open fitted release11
@@ -274,18 +275,24 @@ define correlation_run
 	@mkdir -p $(CORRELATION)/$(1)_$(2)
 	SIGNOFF_CORNER=$(call signoff_corner,$(2)) SIGNOFF_ROLE=$(2) SIGNOFF_MODE=func $(FLOW_ENV) STAGE=correlation \
 		CORNER=$(2) INPUT=$(FINAL)/$(DESIGN).odb PARASITICS=$(call correlation_$(1),$(2)) \
-		REPORT=$(CORRELATION)/$(1)_$(2)/report.txt ARRIVALS=$(CORRELATION)/$(1)_$(2)/arrivals.txt $(PNR_RUN) \
+		REPORT=$(CORRELATION)/$(1)_$(2)/report.txt ARRIVALS=$(CORRELATION)/$(1)_$(2)/arrivals.txt \
+		CLOCK_NETS=$(CORRELATION)/$(1)_$(2)/clock_nets.txt $(PNR_RUN) \
 		scripts/correlate.tcl > $(CORRELATION)/$(1)_$(2)/correlate.log 2>&1
 
 endef
 
-correlation: scripts/correlate.tcl scripts/compare_correlation.py flow/extract.tcl tools/estimate_release11.tcl
+correlation: scripts/correlate.tcl scripts/compare_correlation.py scripts/clock_stages.py flow/extract.tcl \
+		tools/estimate_release11.tcl
 	@mkdir -p $(CORRELATION)
 	$(foreach corner,$(CORNERS),$(FLOW_ENV) STAGE=extract CORNER=$(corner) DEF=$(FINAL)/$(DESIGN).def \
 		SPEF=$(CORRELATION)/open_$(corner).spef taskset -c $(TOOL_CPUS) openroad -exit -no_splash flow/extract.tcl \
 		> $(CORRELATION)/extract_$(corner).log 2>&1;)
 	$(foreach corner,$(CORNERS),$(foreach source,signoff $(CORRELATION_SOURCES),$(call correlation_run,$(source),$(corner))))
 	@cat $(CORRELATION)/signoff_*/report.txt
+	@status=0; $(foreach source,$(CORRELATION_SOURCES),python3 scripts/clock_stages.py $(CORRELATION_BOUND) \
+		$(CORRELATION)/signoff_slow $(CORRELATION)/$(source)_slow "$(source) slow" \
+		> $(CORRELATION)/$(source)_slow/stages.txt || status=1; cat $(CORRELATION)/$(source)_slow/stages.txt;) \
+		exit $$status
 	@status=0; $(foreach corner,$(CORNERS),$(foreach source,$(CORRELATION_SOURCES),python3 scripts/compare_correlation.py \
 		$(CORRELATION_BOUND) $(CORRELATION)/signoff_$(corner) $(CORRELATION)/$(source)_$(corner) "$(source) $(corner)" \
 		$(if $(filter slow,$(corner)),arrivals,slack) || status=1;)) exit $$status

@@ -52,3 +52,23 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     puts $arrivals "[get_full_name $pin] [get_property $pin arrival_max_rise]"
 }
 close $arrivals
+
+# Every pin of the clock nets with its rising arrival, and each clock net's wire and pin capacitance, so that
+# scripts/clock_stages.py can split the gap between two sources into the stages of the tree.
+if {[info exists ::env(CLOCK_NETS)]} {
+    set listing [open $::env(CLOCK_NETS) w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set name [string map {\\ ""} [$net getName]]
+        foreach iterm [$net getITerms] {
+            set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set role [expr {[$iterm isOutputSignal] ? "driver" : "load"}]
+            puts $listing "pin $name $role [get_full_name $pin] [get_property $pin arrival_max_rise]"
+        }
+        sta::with_output_to_variable text { report_net -digits 5 $name }
+        if {![regexp {Wire capacitance: ([0-9.]+)} $text match wire]} { fail "no wire capacitance for net $name" }
+        if {![regexp {Pin capacitance: ([0-9.]+)} $text match pins]} { fail "no pin capacitance for net $name" }
+        puts $listing "net $name $wire $pins"
+    }
+    close $listing
+}
