@@ -201,14 +201,15 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # ECO
 
 set eco_scan_register sky130_fd_sc_hd__sdfxtp_1
-# Sites kept free on each side of every new cell while the ECO legalizes them. Packed at the places of their
-# pins, the cells filled a few rows of the CoDel logic, whose horizontal tracks the base's wires already take,
-# and the incremental global route left 5 gcells over on met1 and met2; 4 sites spread them to 0, 2 left 6.
+# Sites kept free on each side of every new cell while the ECO legalizes them. Packed next to the places of
+# their pins, half of the cells filled a few rows beside the CoDel unit's registers, whose horizontal tracks the
+# base's wires already take, and the incremental global route left 5 gcells over on met1 and met2; 4 sites
+# spread them to 0, 2 left 6.
 set eco_cell_padding 4
-# The ECO's buffering stops 0.2 ns short of zero by its placement estimate, which reads the patch's paths about
-# 0.06 ns better than the routed layout with sign-off's extraction. On the release 1.2 base that left them
-# +0.085 ns routed with 131 cells added (0.1 ns short left +0.140 ns with 151, over the goal of 150); with the
-# padding above, the flow's routed extraction reads +0.038 ns with 133 cells added.
+# The ECO's buffering stops 0.2 ns short of zero by its placement estimate. On the release 1.2 base, with the
+# cells packed, that left the patch's paths +0.085 ns routed with 131 cells added (0.1 ns short left +0.140 ns
+# with 151, over the goal of 150); with the padding above it adds 133, and sign-off reads +0.044 ns, where the
+# placement estimate read +0.147.
 set eco_setup_margin -0.2
 
 # The third revision's clamp is a metal-only change on spare cells. It reads the data input of every bit of the
