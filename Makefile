@@ -297,6 +297,22 @@ correlation: scripts/correlate.tcl scripts/compare_correlation.py scripts/clock_
 		$(CORRELATION_BOUND) $(CORRELATION)/signoff_$(corner) $(CORRELATION)/$(source)_$(corner) "$(source) $(corner)" \
 		$(if $(filter slow,$(corner)),arrivals,slack) || status=1;)) exit $$status
 
+# The second revision's patch budgets (eco/reentry_patch.sdc) held against the routed base's timing at ss on
+# sign-off's SPEF of a sign-off run of the base: inputs that arrive later and outputs that are needed earlier
+# than the budgets say. A report that judges nothing; figures land in $(SIGNOFF_RUN_DIR)/patch_budgets.
+PATCH_BUDGETS = $(SIGNOFF_RUN_DIR)/patch_budgets
+
+patch-budgets: scripts/patch_budgets.tcl scripts/patch_budgets.py eco/reentry_patch.sdc
+	@test -f $(ECO_PATCH_DIR)/connections.tcl || { echo "ERROR: no $(ECO_PATCH_DIR)/connections.tcl: make eco first"; exit 1; }
+	@mkdir -p $(PATCH_BUDGETS)
+	SIGNOFF_CORNER=ss_100C_1v60 SIGNOFF_ROLE=slow SIGNOFF_MODE=func $(FLOW_ENV) STAGE=patch_budgets \
+		INPUT=$(FINAL)/$(DESIGN).odb SPEF=$(SIGNOFF_RUN_DIR)/parasitics/ss_100C_1v60.spef \
+		ECO_CONNECTIONS=$(ECO_PATCH_DIR)/connections.tcl BUDGETS=$(PATCH_BUDGETS)/budgets.txt $(PNR_RUN) \
+		scripts/patch_budgets.tcl > $(PATCH_BUDGETS)/patch_budgets.log 2>&1
+	@status=0; python3 scripts/patch_budgets.py eco/reentry_patch.sdc $(PATCH_BUDGETS)/budgets.txt \
+		$(SIGNOFF_RUN_DIR)/report.json > $(PATCH_BUDGETS)/report.txt || status=1; cat $(PATCH_BUDGETS)/report.txt; \
+		exit $$status
+
 # The routed clock trees of a sign-off run level by level, at ss with sign-off's SPEF in a session of their own,
 # and sign-off's clock power split over the same levels. Figures land in $(SIGNOFF_RUN_DIR)/clock_levels.
 CLOCK_LEVELS = $(SIGNOFF_RUN_DIR)/clock_levels
@@ -314,7 +330,7 @@ clock-levels: scripts/clock_levels.tcl scripts/clock_power.py
 	@grep "^  [a-z_]*: " $(CLOCK_LEVELS)/levels_ss_100C_1v60.rpt
 	@grep "^total of the split\|^sign-off clock_power_mw\|^difference" $(CLOCK_LEVELS)/power.rpt
 
-.PHONY: clock-trees congestion handoff-readback margins rc-fit correlation clock-levels
+.PHONY: clock-trees congestion handoff-readback margins rc-fit correlation clock-levels patch-budgets
 clock-trees: $(CLOCK_REPORTS)
 congestion: $(CONGESTION).rpt runs/congestion.png
 handoff-readback: $(HANDOFF_READBACK)
