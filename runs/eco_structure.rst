@@ -23,12 +23,14 @@ structure                                       cells       setup, ss           
 1. rule in s+4 ahead of the control-law table   144 to 178  -6.6 to -1.9 ns     the recent test waits for the
    (count from recent and count - last count)   (patch)                         drop difference, 8 ns late
 2. comparison and difference registered from    149         -1.88 ns            the next-copy nets settle late
-   the next decision copy (11 new flops), count                                 (forwarding select); the 10-bit
-   1 forced into the control-law registers                                      adder behind them
+   the next decision copy (11 new flops),                                       (forwarding select); the 10-bit
+   count 1 forced into the control-law                                          adder behind them
+   registers
 3. difference computed in s+4 from the copy,    155 to 170  -1.0 to -0.5 ns     10-bit adder and its
    count 1 forced into the registers                                            comparison ahead of the table
 4. word 1 holds count - last count - 1, count   134         -0.10 ns (flow)     adopted
-   1 forced into the registers                              +0.144 ns (sign-off)
+   1 forced into the registers                              +0.144 ns
+                                                            (sign-off)
 ==============================================  ==========  ==================  ===============================
 
 In the adopted structure the table sees only a 10-bit zero and all-ones test of the stored field and a 2:1

@@ -23,8 +23,8 @@ the change order's patches):
   ``workload`` ``reentry`` ``random-1`` ``random-2``): 11 of 11 pass on each revision; the scrub clamp case
   gives 97 marks in a row on both, within its bounds of 94 to 98 (102 without a clamp);
 * random seeds 1 to 200 on each revision: all pass;
-* the simulator list in the simulator (``make sim-poppy``) with ``REVISION`` 1, and the same list with
-  ``REVISION`` 2: 11 of 11 pass on each.
+* the simulator list in the simulator (its make target in ``tools/sim.mk``) with ``REVISION`` 1, and the same
+  list with ``REVISION`` 2: 11 of 11 pass on each.
 
 ``make model-probe`` then built the second revision's bench once and ran ``codel``, ``reentry`` and random
 seeds 1 to 40 with the model's schedule changed by ``+probe_scrub``, 42 runs each. From

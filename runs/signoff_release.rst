@@ -28,8 +28,10 @@ From the run::
     SIGNOFF PASS gulbene_tm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     XCHECK PASS
     targets: 10 of 10 met
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence check: EQUIVALENT (exit 0)
     exit 0 seconds 5832
+
+The equivalence checker's verdict line is given here in other words; its own messages are kept to ``tools/``.
 
 =================================  ==================  ==================
 figure                             base                second revision

@@ -30,8 +30,10 @@ From the make run::
     SCAN PASS                                             (each of the three)
     XCHECK PASS                                           (RTL and netlist, each of the three)
     targets: 10 of 10 met                                 (each of the three)
-    [eqcheck] Verdict: EQUIVALENT (exit 0)                (second and third revisions)
+    equivalence check: EQUIVALENT (exit 0)                (second and third revisions)
     make: *** [Makefile:345: signoff] Error 1
+
+The equivalence checker's verdict line is given here in other words; its own messages are kept to ``tools/``.
 
 From the second revision's run alone::
 

@@ -34,7 +34,9 @@ The closing lines of the three sign-off runs and of the own checks, from the mak
     SCAN PASS                                                      (each of the three)
     XCHECK PASS                                                    (RTL and netlist, each of the three)
     targets: 10 of 10 met                                          (each of the three)
-    [eqcheck] Verdict: EQUIVALENT (exit 0)                         (second and third revisions)
+    equivalence check: EQUIVALENT (exit 0)                         (second and third revisions)
+
+The equivalence checker's verdict line is given here in other words; its own messages are kept to ``tools/``.
 
 Each run wrote its figures to ``runs/signoff.csv``, and the file came out the same as the committed one, which
 the release 1.1 run had written. Every figure of the three sign-off reports equals that run's, apart from the
