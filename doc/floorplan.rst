@@ -389,10 +389,13 @@ tree left as they are (``flow/13_eco_edit.tcl``, ``flow/14_eco_route.tcl``):
   (``eco/reentry_patch.sdc``), to about 105 cells. It uses none of the cells that need a free site beside them.
 * The edit stage removes the fill, adds the patch cells and one tie cell, moves the pins over, and places
   each new cell at the mean place of the CoDel pins it connects, with registers of other units left out.
-  The legalizer moves only new cells while every base cell is locked, and sign-off's frozen check holds the
-  place of every base cell and macro, the spares among them. Sizing of the new cells, and buffers only on the
-  new nets, then close timing with every base cell untouched, to 0.1 ns short of zero by the flow's estimate,
-  which reads about 0.3 ns low at the slow corner. The spares keep their ``dont_touch`` throughout.
+  The legalizer moves only new cells while every base cell is locked, and keeps 4 free sites on each side of
+  each new cell (``eco_cell_padding``): packed, half of them filled a few rows beside the CoDel unit's
+  registers, whose horizontal tracks the base's wires already take, and the incremental global route left 5
+  gcells over on the release 1.2 base. Sign-off's frozen check holds the place of every base cell and macro,
+  the spares among them. Sizing of the new cells, and buffers only on the new nets, then close timing with
+  every base cell untouched, to 0.2 ns short of zero by the flow's placement estimate, which read +0.147 ns
+  where sign-off read +0.044 on release 1.2.1. The spares keep their ``dont_touch`` throughout.
 * The route stage routes the opened nets incrementally, repairs antennas, and puts the fill back.
 
 The change adds no register, so no clock leaf or scan chain changes, and the scan chain report of the base

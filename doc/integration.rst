@@ -3,7 +3,7 @@ Gulbene-TM integration notes
 
 `gulbene_tm` is a hard block of 2978.96 by 2135.20 um on sky130hd. Its ports, registers and behaviour are in
 Gulbene-TM interface. These notes give what the chip needs to place, power, clock and test it. The figures are
-those of release 1.2, from the run record Release 1.2 run in one piece, on the base, unless a line names
+those of release 1.2.1, from the run record Release 1.2.1 run in one piece, on the base, unless a line names
 another.
 
 Views
@@ -15,7 +15,7 @@ both corners and the SDC of the functional mode. The second revision's views are
 under ``build/gulbene_tm_eco/handoff``, and the third revision's by ``make rev3-views`` under
 ``build/gulbene_tm_rev3/handoff``. ``make handoff-readback`` reads the LEF and each Liberty in a fresh session
 of the open tools with the kit's views, places the block in a top of its own and times a register path through
-it. Its command, run on the views of each of the three revisions of release 1.2, found the 276 pins in both
+it. Its command, run on the views of each of the three revisions of release 1.2.1, found the 276 pins in both
 views with the same names and directions, every pin with a shape, and the 20 top register paths met at both
 corners. Each Liberty carries its own corner's delays: the clock-to-output arc of ``deq_valid`` starts at 5.248
 ns in the ss view and 1.792 ns in the ff view.
@@ -150,7 +150,7 @@ open. The chip must keep them: a netlist or layout step that removes cells with 
 drive only such cells, would remove them, and the block's LVS and equivalence both include them. Their two scan
 flops a cluster are in no chain and have their clock tied, so the timer reports 42 unclocked clock pins, all of
 spare flops. Using a spare flop adds a clock sink, which a metal-only change with the clock tree frozen does not
-allow. The third revision uses seven spares of cluster 3, and 623 are left.
+allow. The third revision uses seven spares of cluster 2, and 623 are left.
 
 Second revision
 ---------------
@@ -159,19 +159,19 @@ The second revision (the change order's re-entry rule) is an ECO of the routed b
 pins, pin order, power grid, clock tree, scan chains and spare cells. Sign-off's frozen check holds the ports,
 pins, pin order, outline, clock tree, the place of every base cell and macro, met5 and via4 to the base. The
 grid's met4 straps and met1 rails share their layers with signals, so its grid check and LVS cover them, and
-the scan shift against the base's chain report covers the chains. It adds 131 cells in the CoDel logic (104 of
-the re-entry logic, one tie cell and 26 buffers), removes, moves and resizes no base cell, and reroutes 337
-nets. Its slack at sign-off is +0.091 ns for setup at ss and +0.031 ns for hold at ff, and its drop and power
-are those of the base. Its views replace the base's one for one.
+the scan shift against the base's chain report covers the chains. It adds 133 cells in the CoDel logic (104 of
+the re-entry logic, one tie cell and 28 buffers), each legalized with 4 free sites on each side, removes,
+moves and resizes no base cell, and reroutes 325 nets. Its slack at sign-off is +0.044 ns for setup at ss and
++0.031 ns for hold at ff, and its drop and power are those of the base. Its views replace the base's one for one.
 
 Third revision
 --------------
 
 The third revision (the ``INTERVAL`` clamp) is a metal-only change of the second revision's routed layout. Its
-seven cells are spares of cluster 3, so every cell, fill and tie cell keeps its master and place, and only
+seven cells are spares of cluster 2, so every cell, fill and tie cell keeps its master and place, and only
 met1 to met4 and their vias change. Sign-off's frozen check holds the ports, pins, pin order, outline, clock
 tree, the cells and fill of every layer below the metal, met5 and via4 to the second revision, with 0 cells
-added, removed, moved or resized and 35 nets rerouted. Its slack at sign-off is +0.094 ns for setup at ss and
-+0.032 ns for hold at ff, and its drop and power are those of the base. Its views replace the second
+added, removed, moved or resized and 32 nets rerouted. Its slack at sign-off is +0.048 ns for setup at ss and
++0.031 ns for hold at ff, and its drop and power are those of the base. Its views replace the second
 revision's one for one. Software can't tell the revisions apart by a register: the ``ID`` register is the same
 in all three.

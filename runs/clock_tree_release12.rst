@@ -89,8 +89,9 @@ functional setup at ss no worse than    +0.334      +0.207        missed
 +0.334 ns
 global-route overflow 0 (project's       4 tracks    0 tracks      met in the base and the third
 congestion report)                                                revision; the second revision's
-                                                                  incremental route has 5 (release 1.1:
-                                                                  12) beside spare cluster 8
+                                                                  incremental route had 5 (release 1.1:
+                                                                  12) beside spare cluster 8, and 0
+                                                                  after Trial 22 (release 1.2.1)
 ======================================= =========== ============= ======================================
 
 Sign-off of trial 18
@@ -177,6 +178,63 @@ By a scratch script on the base's final database (not committed), the AHB slave'
 lies within 100 um of more than 34% of them, and the best 90th percentile is 255 um (the cluster's place gives
 282 um by the same count). One cluster cannot be within 100 um of most of its registers; two would reach 69%.
 The spare plan keeps one cluster there, within 300 um.
+
+Trial 22: the second revision's new cells spread
+------------------------------------------------
+
+The five gcells above are counted by the project's congestion report on the ECO's database, whose grid holds
+the base's detailed wires as blockages and the incremental route's wires of the 234 nets that the edit opens.
+The router's own final report of the same session gives one gcell edge over by one track on met1. In a scratch
+clone of commit e6ad1fe with the release 1.2 base copied in, the new cells' places were listed: the 105 cells
+of the patch lie in a band from x 1,071 to 1,882 um and y 585 to 726 um, 56 of them in the rows at y 621 to
+642 um, where the legalizer found room next to the places of their pins, beside the CoDel unit's registers
+that they join; the fullest gcell of the report, (1621.5, 627.9) on met1 with one free track and two wires,
+lies in those rows.
+
+Three changes to the ECO's stage were tried there, each judged by the project's congestion report: the new
+nets kept to met2 to met4 (the layout tool's per-net layer command) left 15 gcells over, 11 of them on met3,
+since those rows' horizontal tracks are full on met3 too; 2 sites kept free on each side of every new cell
+while it is legalized left 6; 4 sites left 0, with 133 cells added (131 before), the patch's worst setup
++0.038 ns at ss and hold +0.055 ns at ff by the flow's routed report, and the third revision's incremental
+route on it 0 with its 7 spare cells from cluster 2. Commit db8003e keeps 4 sites (``eco_cell_padding``,
+settings). Its one-piece run built the same second-revision DEF byte for byte, and sign-off read +0.044 ns
+setup at ss and +0.031 ns hold at ff on it (run record Release 1.2.1 run in one piece): the flow's routed
+report, which times both corners in one session, is within 0.006 and 0.024 ns of sign-off there, where
+``make correlation`` (one corner a session) equals it on the base.
+
+The estimates by stage
+----------------------
+
+``make correlation`` now also splits the gap in core_clk arrivals at ss into the stages of the trees
+(``scripts/clock_stages.py``): for each clock net, the gap at its driver's output less that at the same cell's
+input (a cell stage, which follows the load that the estimate gives the net), and the gap at each load less
+that at the driver (a wire stage). On the release 1.2 base against sign-off's SPEF (the build at commit
+1f06e9a, whose base is the same file as release 1.2's):
+
+====================== ================== ================== ====================== ======================
+source                 cell stages (351), wire stages        clock nets' wire       registers within 0.05
+                       mean / std, ns     (4,604), mean /    capacitance over       ns, as is / with the
+                                          std, ns            sign-off's, median     mean taken off (of
+                                                             (10% to 90%)           4,153)
+====================== ================== ================== ====================== ======================
+global-route estimate, +0.0162 / 0.0193   -0.0007 / 0.0040   1.141 (0.992 to 1.244) 208 / 1,378
+fitted
+global-route estimate, -0.0048 / 0.0184   -0.0003 / 0.0027   1.165 (0.913 to 1.299) 407 / 2,486
+release 1.1's
+routed, flow's         0.0000 / 0.0000    0.0000 / 0.0000    1.000 (1.000 to 1.000) 4,153 / 4,153
+extraction
+====================== ================== ================== ====================== ======================
+
+
+The estimates' gap lies in the clock buffers' delays, not in the wires: each clock net's estimated load is off
+by a share that differs from net to net (the tenth to ninetieth percentiles span a quarter of the value), and
+the gaps add up along the seven to nine levels of the tree, on branches that share them. Even with its mean
+taken off, the fitted estimate leaves two thirds of the registers beyond 0.05 ns, and release 1.1's values two
+fifths, so no scale of either, and no per-layer value, which moves every net of a layer alike, brings each
+register's arrival within 0.05 ns at global route. The two sources' register gaps are not correlated
+(coefficient -0.04, a scratch script on the same files), although both price the same global routes, which
+points to how each prices a net's load rather than to routes that the detailed router changes. The routed layout is exact, since the flow extracts it
+with sign-off's extractor and rules.
 
 Hand-off views
 --------------

@@ -60,4 +60,11 @@ release 1.2 in one      GDS, sign-off   +0.207 /  0         +0.031 /  0 / 5 /   
 piece (clean, three     SIGNOFF PASS    +0.091 /            +0.031 /  0                   core, 47.5%
 revisions, b8402d6)                     +0.094              +0.032    (global
                                                             (ff)      route)
+tree trial 22 (second   routed, flow's  +0.038    0         +0.055    0         not read  6.253 mm2     clock_tree_release12.rst
+revision's new cells    report                              (ff)      (global             core
+padded, scratch)                                                      route)
+release 1.2.1 in one    GDS, sign-off   +0.207 /  0         +0.031 /  0 / 0 /   0         6.253 mm2     signoff_release121_onepiece.rst
+piece (clean, three     SIGNOFF PASS    +0.044 /            +0.031 /  0                   core, 47.5%
+revisions, db8003e)                     +0.048              +0.031    (global
+                                                            (ff)      route)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
