@@ -143,7 +143,8 @@ second's and third's side by side (five jobs each)::
 
 A CI rehearsal in a clean clone of commit b251c33 (the flow settings' comments after the release commit,
 before the report scripts and documents) with an empty ``HOME`` ran ``.ci/run`` beside the second and third
-release runs: 19 passed, 0 failed, 1,157 s.
+release runs: 19 passed, 0 failed, 1,157 s. A second one on commit 618748e, the commit of this record before
+this sentence, ran 19 passed, 0 failed, 1,246 s.
 
 Not run
 -------
