@@ -305,7 +305,7 @@ Findings
      - Leaves on ``clkbuf_8`` and ``clkbuf_4`` with up to 30 registers break the 150 ps clock slew limit at
        tt: one trial had 102 register clock pins over it, the worst at 157 ps.
      - high
-     - The builder aims at 0.26 ns of slew at the registers at ss. The chosen trial reads 118 ps at tt.
+     - The builder aims at 0.30 ns of slew at the registers at ss. The signed-off base reads 145.2 ps at tt.
      - sign-off ``clock_slew_ps``, trial table
    * - T6
      - Most of the first trials' clock power saving came from weaker leaf buffers, which T5 forbids.

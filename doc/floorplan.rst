@@ -306,8 +306,8 @@ Plan
 
 * Registers are clustered by their density. In the dense regions they stand about 20 um apart (about 2,900 a
   mm2), so a leaf of up to 30 registers spans up to 150 um. Release 1.1's leaves held 18.9 registers on
-  average (224 leaves). The builder aims at 0.26 ns of slew at the registers at ss, which keeps the 150 ps
-  clock slew limit at tt (the chosen trial reads 118 ps).
+  average (224 leaves). The builder aims at 0.30 ns of slew at the registers at ss, which keeps the 150 ps
+  clock slew limit at tt (the signed-off base reads 145.2 ps).
 * The SRAM clock pins leave the tree while it is built, so that the tree's depth follows the register region
   and not the die. Each pin then gets a leaf of its own, a ``clkbuf_2`` beside the pin outside the macro halo,
   whose delay at the pin's load is close to that of a loaded register leaf. Its input is that of a register
@@ -328,8 +328,8 @@ Plan
   the open extractor's SPEF, which equals sign-off's. Each buffer, from the top down, tries every size in the
   timer and keeps the one that brings its sinks nearest the 98th percentile of all arrivals, since the latest
   subtrees already run on the largest buffers. Leaves keep their size for the slew limit.
-* The routed balance moves arrivals by up to about 0.1 ns at ff after the hold repairs, so the tree and
-  global-route stages repair hold with a margin of 0.20 ns (0.10 before).
+* The routed balance moves arrivals by up to about 0.1 ns at ff after the hold repairs, which the hold
+  margin of the tree and global-route stages covers (Routing).
 
 Targets
 ~~~~~~~
@@ -354,8 +354,8 @@ Routing
 Signals and clocks route on met1 to met4, and met5 carries the supply grid alone. The global router keeps back
 no share of any layer, since any reserve left the channel east of the lower descriptor pair overflowing in the
 trials, and the detailed router finds its own room at the pins. Repair at the clock tree and at global route
-aims 0.15 ns past the setup target and 0.10 ns past the hold target, for the step from estimates to
-extraction.
+aims 0.15 ns past the setup target and 0.20 ns past the hold target, for the step from estimates to
+extraction and for the routed balance.
 
 Antennas are repaired after global route and again after detailed route, at 30% below the ratio. The SRAM
 LEFs give their pins no gate area, so the run-time copy of each gives every input 0.06 um2. The kit's cell LEF

@@ -60,7 +60,8 @@ bits     field
 15:0     buffer handle
 29:16    length in bytes, 1 to 16383
 31:30    ECN codepoint (00 not ECN-capable, 01 and 10 ECN-capable, 11 CE)
-40:32    flow, selecting one of the 512 queues
+40:32    flow, selecting one of the ``FLOWS`` queues; at ``FLOWS`` below 512 it must be below
+         ``FLOWS``
 63:41    metadata
 =======  ==================================================================================
 
@@ -125,7 +126,8 @@ address    name                access  reset         fields
                                                      a write of 65535 stores 65534 (third revision)
 0x014      ``BURST``           RW      3028          bits 17:0 largest shaper credit in bytes
 0x018      ``TRACE_LENGTH``    RW      1             bits 9:0 trace entries played, 1 to 512
-0x01C      ``STATUS``          RO      0             bits 9:0 descriptors in the store, bits 24:16 current trace entry
+0x01C      ``STATUS``          RO      0             bits 9:0 descriptors in the store, bits 24:16 current trace entry,
+                                                     0 while the shaper is disabled
 0x020      ``ENQ_COUNT``       RC      0             descriptors accepted
 0x024      ``DEQ_COUNT``       RC      0             descriptors transferred on ``deq_desc``
 0x028      ``DROP_COUNT``      RC      0             descriptors dropped
@@ -162,7 +164,9 @@ has written anything. A register write takes effect in the core within a few cyc
 and its effect on decisions already in the pipeline is free. Software should change ``QUANTUM``,
 ``TARGET``, ``INTERVAL`` and the ``CONTROL`` enables while the block is idle if it needs an exact
 boundary. Setting ``shaper_enable`` restarts playback at entry 0 with zero credit. A trace entry written
-while the shaper plays takes effect when the entry is next read.
+while the shaper plays takes effect when the entry is next read, in the second slot of the entry before it. A
+``TRACE_LENGTH`` write takes effect after the one or two entries already chosen, which play even if they lie
+at or above the new length.
 
 AHB-Lite behaviour
 ------------------
@@ -181,18 +185,25 @@ core-ready falls while the access waits                            ERROR
 no acknowledge within 256 ``ahb_hclk`` cycles                      ERROR
 =================================================================  ====================================
 
+The ERRORs of the first three rows come without wait states. In the three refill cycles after
+``ahb_hresetn`` rises, core-ready is judged only at their end, so an access started there while the core is
+not ready takes up to three wait states before its ERROR. ``ahb_hreadyout`` is high, with ``ahb_hresp`` low,
+during ``ahb_hresetn`` and whenever the slave has no data phase of its own.
+
 ERROR takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with both
 high. A served access holds ``ahb_hreadyout`` low for its wait states. Write data are taken in the first
 data-phase cycle. ``ahb_hrdata`` keeps the last read data during writes and ERROR responses. An address
 phase that arrives in the first cycle after ``ahb_hresetn`` rises is captured and served. Its synchronizers
-refill for three cycles after the release, the first of which is that address phase, so the access takes
-two more wait cycles than the same access later.
+refill for three cycles after the release, the first of which is that address phase, so its request rises
+two cycles later than that of an access started later, which adds two wait cycles when both requests meet
+``core_clk`` at the same phase.
 
 The time-out counts data-phase cycles. If no acknowledge has arrived by the end of the 256th, the next two
 cycles carry the ERROR. A timed-out access keeps its place: it raises its request once an earlier
 acknowledge has fallen, and holds it until its own acknowledge returns. While core-ready is low the slave
-withdraws its request, and the core side starts no access before initialization ends, so an access that
-meets a core reset is never carried out.
+withdraws its request, and the core side starts no access before initialization ends. An access that ends
+with ERROR is not carried out, except a write that timed out and an access that the core completed just
+before a core reset, which may end with ERROR or OKAY; a trace write among them stays written.
 
 A write that timed out is still carried out if ``core_clk`` resumes without a core reset, and its
 handshake then becomes idle again.

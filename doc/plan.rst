@@ -61,7 +61,8 @@ core alone             All stored descriptors, flow state, vectors, pointers, bu
                        statistics are discarded, and the registers return to their reset values. The
                        trace memory keeps its contents. After the release, ``enq_ready`` stays low until
                        initialization ends, and every register access ends with ERROR until then. An
-                       access in flight in the fabric domain ends with ERROR.
+                       access in flight in the fabric domain ends with ERROR, unless the core completed
+                       it before the reset.
 fabric alone           The slave returns to idle and an access in flight is abandoned. A request that the
                        core had already seen may still be carried out. The queue side, its traffic and the
                        registers are not affected.
@@ -391,6 +392,11 @@ subtracted. A drop's refund is added in s+5 without the limit. Entry i supplies 
 (duration + 1) x 16 consecutive slots, and the entries repeat from 0 after ``trace_length`` entries. The
 search requires a credit above zero, so the commit charges the head length in s+3 and the next search, in
 s+4, already sees it. Descriptors therefore leave one at a time at the traced rate.
+
+Entry i + 1 is read in the second slot of entry i, the first being the first slot in which entry i's rate is
+added, and the entry after it (i + 2, or 0 past ``trace_length``) is chosen when that read returns, with
+``trace_length`` as it is then. After ``shaper_enable`` is set, entry 0 is read in the first P0 that comes
+two or more cycles later.
 
 Output and report buffers
 -------------------------
