@@ -306,12 +306,15 @@ Dequeue and CoDel
 
 In s+5 the served descriptor's sojourn time is the cycle counter minus its timestamp, modulo 2^32. Times
 in the CoDel state are in ticks: now is the cycle counter divided by 128, modulo 2^21, and two times are
-compared by their difference as a signed 21-bit number. With target T and interval I from the registers,
-the verdict and the new state are:
+compared by their difference as a signed 21-bit number. As in RFC 8289, a descriptor is never signalled
+while at most one maximum packet (1514 bytes) stays queued after it. The bytes counted are those of every
+descriptor in the store, over all flows, that has been accepted and not yet taken by a serving commit, so
+the count seen in s+5 holds the accepts up to s+3 and the verdict's own commit. With target T and interval
+I from the registers, the verdict and the new state are:
 
 .. code-block:: text
 
-   above = codel_enable and sojourn >= T * 128
+   above = codel_enable and sojourn >= T * 128 and queued_bytes > 1514
    ok = false
    if not above:                  first_above_valid = 0
    elif not first_above_valid:    first_above_valid = 1, first_above = now + I

@@ -114,8 +114,9 @@ for one run on the development machine.
      - 1.4 s, 1.4 s
      - 2.1 s, 2.4 s
 
-All eleven runs pass in both simulators with the RTL of this revision, in about 10 s and 10.5 to 12.5 s in
-all. The commands are in the simulation make include described in ``tools/``.
+Nine of the eleven runs pass with the RTL of each revision. The ``registers`` and ``reentry`` runs fail on
+all three, because some of their cases expect a signal where at most one maximum packet stays queued (Limits).
+The commands are in the simulation make include described in ``tools/``.
 
 Directed cases
 --------------
@@ -190,6 +191,10 @@ Directed cases
   marks must lie between the runs computed for a scrub clamp at the decision and 17 ticks before it (94 to
   98). Without any scrub clamp the run would be 102. The model stays on through the case, so each verdict
   is also compared with the model's visit schedule (the run gives 97 marks on both revisions).
+* Small queue: a one-entry trace passes one 64-byte descriptor every 40 slots, at target and interval 1
+  tick. Of three descriptors of one flow, the second is judged above target and the third an interval
+  later, and the third leaves the block empty. None may be dropped or marked, on flow 120 with ECN 00 and
+  on flow 121 with ECN 01.
 
 ``reentry``
 
@@ -228,14 +233,9 @@ clamped one, which must count as not recent.
 After a case that fails, the model's queues and buffers are emptied once the block has drained, so that each
 case is judged on its own.
 
-Three combinations were run in both simulators. The base RTL passes all eleven runs with ``REVISION`` = 1.
-With ``REVISION`` = 2 it fails the five ``reentry`` cases whose entry count differs (63 ticks, differences 2
-and in the hundreds, the saturated count and the emptied flow), both against the model and at the mark
-cycles, and passes the other five. The ``codel``, ``fairness``, ``shaper`` and seed 1 ``random`` runs also
-fail there, because they contain re-entries. The RTL of the change order passes all eleven runs with
-``REVISION`` = 2. In the team's simulator the third revision's sources pass all eleven runs with
-``REVISION`` = 3, and their ``codel``, ``reentry``, ``hazards`` and ``random`` logs are the same as the second
-revision's, line for line.
+In the team's simulator the base RTL with ``REVISION`` = 1, the RTL of the change order with ``REVISION`` =
+2 and the third revision's sources with ``REVISION`` = 3 each pass the ``codel`` run and fail the ``registers``
+and ``reentry`` runs in the same way (Limits).
 
 ``shaper``
 
@@ -374,6 +374,13 @@ ticks beyond the first possible clamp, where the bench must stop at its jump che
 Limits
 ------
 
+* The ``registers`` and ``reentry`` runs fail on every revision, at cases of their own that contradict the
+  rule that CoDel never signals while at most one maximum packet (1514 bytes) stays queued. The
+  ``DROP_COUNT`` and ``MARK_COUNT`` counter write cases send 40 descriptors of 64 bytes, one a slot, into an
+  idle block and expect the last verdict of the burst to signal, but at most 128 bytes stay queued at any of
+  its verdicts and none after the last. Each ``reentry`` case plans its first episode's marks up to the
+  descriptors that drain the flow, so with those unsignalled the episode ends one mark short and the bench's
+  own checks of the case stop it (8 and 11 mismatches). The ``codel`` run's small-queue case needs the rule.
 * An idle period beyond the 2^21-tick wrap of the CoDel times (268 M cycles) is not simulated. The runs
   cover idle periods beyond 16 intervals at short intervals, where the scrub clamp acts.
 * The deficit can't reach its saturation limits. A refill happens only at zero or below and adds at most

@@ -1,7 +1,7 @@
 Adds the re-entry count of the change order to the CoDel unit (Gulbene-TM block plan, Change order).
 --- a/rtl/codel_unit.sv
 +++ b/rtl/codel_unit.sv
-@@ -80,7 +80,7 @@
+@@ -87,7 +87,7 @@
  
    typedef struct packed {
      logic        first_above_valid;
@@ -10,7 +10,7 @@ Adds the re-entry count of the change order to the CoDel unit (Gulbene-TM block 
      logic [20:0] first_above;
    } word1_t;
  
-@@ -211,12 +211,26 @@
+@@ -218,12 +218,26 @@
    assign first_difference = now - copy_word1.first_above;
    assign drop_difference = now - copy_word0.drop_next;
    assign drop_gap = 22'(signed'(drop_difference)) - signed'({2'b00, limit});
@@ -39,7 +39,7 @@ Adds the re-entry count of the change order to the CoDel unit (Gulbene-TM block 
  
    logic        past_first;
    logic        past_drop;
-@@ -246,8 +260,8 @@
+@@ -253,8 +267,8 @@
  
        first_above_next <= now + {5'd0, interval};
        clamp_value <= clamp_time;
@@ -50,7 +50,7 @@ Adds the re-entry count of the change order to the CoDel unit (Gulbene-TM block 
        law_base <= copy_word0.dropping ? copy_word0.drop_next : now;
      end
    end
-@@ -284,13 +298,15 @@
+@@ -307,13 +321,15 @@
          signal = 1'b1;
          use_law = 1'b1;
          verdict_word0.count = law_count;

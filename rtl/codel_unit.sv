@@ -22,6 +22,11 @@ module codel_unit #(
   input  logic [FLOW_BITS-1:0] commit_flow,
   input  logic                 commit_served,
   input  logic                 commit_emptied,
+  input  logic [13:0]          commit_length,
+
+  // Accepted descriptor, P0 after its accept
+  input  logic                 entry_write,
+  input  logic [13:0]          entry_length,
 
   // Verdict (s+5)
   input  logic [31:0]          sojourn,
@@ -42,6 +47,8 @@ module codel_unit #(
   localparam logic [1:0] P1 = 2'd1;
   localparam logic [1:0] P2 = 2'd2;
   localparam logic [1:0] P3 = 2'd3;
+
+  localparam logic [22:0] MAX_PACKET = 23'd1514;
 
   // Control law, 65536 / sqrt(count) for the two parities of the exponent
   localparam logic [15:0] RATE_EVEN [16] = '{
@@ -252,6 +259,22 @@ module codel_unit #(
     end
   end
 
+  // QUEUED BYTES
+  // Accepts up to s+3 and the commit of s+3 are both counted in the P0 before the verdict of s+5.
+  logic [22:0] queued_bytes;
+  logic [22:0] bytes_added;
+  logic [22:0] bytes_removed;
+
+  assign bytes_added = entry_write ? {9'd0, entry_length} : '0;
+  assign bytes_removed = (commit_valid && commit_served) ? {9'd0, commit_length} : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      queued_bytes <= '0;
+    else if (phase == P0)
+      queued_bytes <= queued_bytes + bytes_added - bytes_removed;
+  end
+
   // VERDICT (s+5)
   logic   above;
   logic   ok;
@@ -260,7 +283,7 @@ module codel_unit #(
   word0_t verdict_word0;
   word1_t verdict_word1;
 
-  assign above = codel_enable && ((sojourn[31:23] != 9'd0) || (sojourn[22:7] >= target));
+  assign above = codel_enable && ((sojourn[31:23] != 9'd0) || (sojourn[22:7] >= target)) && (queued_bytes > MAX_PACKET);
   assign ok = above && copy_word1.first_above_valid && past_first;
 
   always_comb begin

@@ -47,6 +47,9 @@ module codel_unit_tb;
   logic [FLOW_BITS-1:0] commit_flow;
   logic                 commit_served;
   logic                 commit_emptied;
+  logic [13:0]          commit_length = '0;
+  logic                 entry_write;
+  logic [13:0]          entry_length = 14'd16383;
   logic [31:0]          sojourn;
   logic                 signal;
   logic                 memory_write;
@@ -61,6 +64,10 @@ module codel_unit_tb;
   codel_unit #(
     .FLOWS (FLOWS)
   ) dut (.*);
+
+  // One long entry in cycle 0 and no bytes taken by the commits keep more than one maximum packet queued, so
+  // every verdict here is judged on its sojourn alone.
+  assign entry_write = (cycle == 32'd0);
 
   // DECISION AND COMMIT REGISTERS
   logic                 search_valid = 1'b0;

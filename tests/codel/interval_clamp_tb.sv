@@ -117,6 +117,9 @@ module interval_clamp_tb #(
   logic [FLOW_BITS-1:0] commit_flow;
   logic                 commit_served;
   logic                 commit_emptied;
+  logic [13:0]          commit_length = '0;
+  logic                 entry_write;
+  logic [13:0]          entry_length = 14'd16383;
   logic [31:0]          sojourn;
   logic                 signal;
   logic                 memory_write;
@@ -146,6 +149,9 @@ module interval_clamp_tb #(
     .commit_flow        (commit_flow),
     .commit_served      (commit_served),
     .commit_emptied     (commit_emptied),
+    .commit_length      (commit_length),
+    .entry_write        (entry_write),
+    .entry_length       (entry_length),
     .sojourn            (sojourn),
     .signal             (signal),
     .memory_write       (memory_write),
@@ -157,6 +163,10 @@ module interval_clamp_tb #(
     .memory_read_word0  (memory_read_word0),
     .memory_read_word1  (memory_read_word1)
   );
+
+  // One long entry in cycle 0 and no bytes taken by the commits keep more than one maximum packet queued, so
+  // every verdict here is judged on its sojourn alone.
+  assign entry_write = (cycle == 32'd0);
 
   // DECISION AND COMMIT REGISTERS
   logic                 search_valid = 1'b0;
