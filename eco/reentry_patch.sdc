@@ -35,4 +35,4 @@ set_output_delay 8.3 -clock core_clk [get_ports {table_p_31 table_n_31}]
 # PORTS
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__inv_2 [all_inputs]
-set_load 0.005 [all_outputs]
+set_load 0.015 [all_outputs]

@@ -219,15 +219,23 @@ def main():
         driver = drivers.get(net)
         if driver and driver[0] in codel_cone:
             by_value[values[net]].append(net)
+    # A bit that no net carries is made in the patch from now, drop-next and the borrow into it.
     difference_nets = {}
+    borrow_nets = {}
     for bit in range(4, 21):
         target = signal(difference, bit)
+        low = (1 << bit) - 1
+        borrow = signal([1 if (now[i] & low) < (drop_next[i] & low) else 0 for i in range(VECTORS)])
         if by_value.get(target):
             difference_nets[bit] = ("true", by_value[target][0])
         elif by_value.get((~target) & MASK):
             difference_nets[bit] = ("inverted", by_value[(~target) & MASK][0])
+        elif by_value.get(borrow):
+            borrow_nets[bit] = ("true", by_value[borrow][0])
+        elif by_value.get((~borrow) & MASK):
+            borrow_nets[bit] = ("inverted", by_value[(~borrow) & MASK][0])
         else:
-            sys.exit(f"ERROR: no net carries bit {bit} of now minus drop-next")
+            sys.exit(f"ERROR: no net carries bit {bit} of now minus drop-next, or the borrow into it")
 
     # The load enable of the control-law registers (phase P0), in either polarity
     # Of the nets that the control-law logic reads, the one with most loads in it is taken, since its driver
@@ -302,6 +310,10 @@ def main():
         inputs.append((f"interval_{bit}", q_net("u_register_file/interval", bit)))
     for bit, (polarity, net) in difference_nets.items():
         inputs.append((f"drop_difference_{bit}", net))
+    for bit, (polarity, net) in borrow_nets.items():
+        inputs.append((f"borrow_{bit}", net))
+        inputs.append((f"now_{bit}", q_net("u_slot_counter/cycle", 7 + bit)))
+        inputs.append((f"drop_next_{bit}", q_net("u_codel_unit/copy_word0", bit)))
     inputs.append(("load_signal", load_net[1]))
     for bit in range(10):
         inputs.append((f"law_count_in_{bit}", d_net("u_codel_unit/law_count", bit)))
@@ -337,6 +349,9 @@ def main():
     lines.append("  logic [20:4] drop_difference;")
     for bit, (polarity, net) in difference_nets.items():
         lines.append(f"  assign drop_difference[{bit}] = {'!' if polarity == 'inverted' else ''}drop_difference_{bit};")
+    for bit, (polarity, net) in borrow_nets.items():
+        lines.append(f"  assign drop_difference[{bit}] = now_{bit} ^ drop_next_{bit} ^ "
+                     f"{'!' if polarity == 'inverted' else ''}borrow_{bit};")
     lines.append("  reentry_count u_reentry_count (")
     lines.append("    .dropping        (dropping),")
     lines.append(f"    .count           ({bus('count', 10)}),")
@@ -379,8 +394,9 @@ def main():
 
     pin_count = sum(len(pins) for _, _, _, pins in outputs)
     print(f"control-law cone {len(law_cone)} cells, {len(exclusive)} of them its own; {pin_count} pins on "
-          f"{len(outputs)} patch outputs; drop difference bits 4 to 20 found "
-          f"({sum(1 for polarity, _ in difference_nets.values() if polarity == 'inverted')} inverted); "
+          f"{len(outputs)} patch outputs; drop difference bits 4 to 20: {len(difference_nets)} found "
+          f"({sum(1 for polarity, _ in difference_nets.values() if polarity == 'inverted')} inverted), "
+          f"{len(borrow_nets)} made from now, drop-next and the borrow {sorted(borrow_nets)}; "
           f"phase P0 on {load_net[1]} ({load_net[0]}); no added register")
 
 
