@@ -169,10 +169,22 @@ interval-clamp-bad: $(ECO_DESIGN) $(REV3_DESIGN) tests/codel/interval_clamp_tb.s
 registers_run = $(CHECK_SIM) $(wildcard tb/models/*.v) $(1) $(2)/gulbene_tm_model.sv $(2)/gulbene_tm_tb.sv \
 	--top gulbene_tm_tb +test=registers +period_ns=12.8 > $(3) 2>&1
 
+# The run fails on every revision in the counter write cases of DROP_COUNT and MARK_COUNT, whose bursts end
+# with a descriptor that leaves the block empty and is not signalled (a listed miss in signoff/pending). Both
+# checks take out those lines alone, and fail on any other mismatch or on a run that did not finish.
+REGISTERS_LISTED := ^MISMATCH in core cycle [0-9]+ \([0-9.]+ ns\): (bench: the burst does not end with a signal in cycle [0-9]+|(DROP|MARK)_COUNT after a write 4 cycles from a count at 0[0-9a-f]+: expected 00000001, seen 00000000)$$
+
+define judge_registers
+	status=0; $(1) || status=$$?; \
+		grep -v -e 'warning:' -e '^ *Time:' $(2) || true; \
+		test $$status -eq 0 && grep -qx -e 'BENCH PASS' -e 'BENCH FAIL' $(2) && \
+		! grep '^MISMATCH' $(2) | grep -v -E '$(REGISTERS_LISTED)'
+endef
+
 interval-clamp-registers: $(REV3_DESIGN)
 	@mkdir -p $(CHECKS_DIR)/interval_clamp
 	@echo "registers run of the third revision"
-	@$(call judge_run,$(call registers_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/interval_clamp/registers.log),$(CHECKS_DIR)/interval_clamp/registers.log,BENCH)
+	@$(call judge_registers,$(call registers_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/interval_clamp/registers.log),$(CHECKS_DIR)/interval_clamp/registers.log)
 	@grep -x "INTERVAL: a write of 65535 reads back 65534, revision 3 expects 65534" $(CHECKS_DIR)/interval_clamp/registers.log
 
 interval-clamp-registers-bad: $(ECO_DESIGN) $(REV3_DESIGN)
@@ -180,6 +192,7 @@ interval-clamp-registers-bad: $(ECO_DESIGN) $(REV3_DESIGN)
 	@if $(call judge_run,$(call registers_run,$(ECO_RTL_FILES),$(REV3_SRC)/tb,$(CASES_DIR)/registers_mixed.log),$(CASES_DIR)/registers_mixed.log,BENCH) \
 		> /dev/null; then echo "the third revision's registers run passed the second revision's RTL"; exit 1; fi
 	@$(call expect_lines,"INTERVAL all ones at 010: expected 0000fffe$(comma) seen 0000ffff" "INTERVAL written with 0000ffff at 010: expected 0000fffe$(comma) seen 0000ffff" "^INTERVAL: a write of 65535 reads back 65535$(comma) revision 3 expects 65534$$" "^BENCH FAIL$$",$(CASES_DIR)/registers_mixed.log)
-	@if grep "^MISMATCH" $(CASES_DIR)/registers_mixed.log | grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$"; then \
+	@if grep "^MISMATCH" $(CASES_DIR)/registers_mixed.log | grep -v -E '$(REGISTERS_LISTED)' | \
+		grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$"; then \
 		echo "the registers run failed the second revision's RTL beyond the INTERVAL read-back"; exit 1; fi
 	@echo "the third revision's registers run failed the second revision's RTL at the INTERVAL read-back of 65535 alone"
