@@ -35,14 +35,17 @@ FAST_LIB := $(CELLS_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_LIB := $(CELLS_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT := $(BUILD)/kit
-SRAM_LIBS := $(SRAMS:%=$(KIT)/%.lib)
+SRAM_LIBS := $(SRAMS:%=$(KIT)/%_ss_100C_1v60.lib)
+SRAM_TYPICAL_LIBS := $(SRAMS:%=$(KIT)/%.lib)
+SRAM_SIGNOFF_LIBS := $(SRAMS:%=$(KIT)/signoff/%_ss_100C_1v60.lib)
 SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
-KIT_VIEWS := $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF)
+KIT_VIEWS := $(SRAM_LIBS) $(SRAM_TYPICAL_LIBS) $(SRAM_LEFS) $(CELL_LEF)
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) SETTINGS=$(SETTINGS) BUILD_DIR=$(BUILD) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SLOW_LIB=$(SLOW_LIB) \
-	FAST_LIB=$(FAST_LIB) SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" RC_RULES=$(RC_RULES) \
+	FAST_LIB=$(FAST_LIB) SRAM_LIBS="$(SRAM_LIBS)" SRAM_TYPICAL_LIBS="$(SRAM_TYPICAL_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	RC_RULES=$(RC_RULES) \
 	CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)"
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
@@ -68,10 +71,19 @@ FORCE:
 
 # KIT VIEWS
 
-# The SRAM views limit address and mask slew to 0.04 ns, which stops repair at the slow corner: the run-time copy
-# leaves the limit to the SDC. The LEF copy gives each input a gate area, so that antenna repair sees the pins.
+# The SRAM views limit address and mask slew to 0.04 ns, which stops repair at the slow corner: the run-time copies
+# leave the limit to the SDC. The kit has a typical view only, so the slow corner's view takes the read and setup
+# tables measured at ss, 1.60 V and 100 C (flow/sram_ss_100C_1v60.csv). The LEF copy gives each input a gate area,
+# so that antenna repair sees the pins.
 $(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(KIT)/signoff/%_ss_100C_1v60.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_ss_100C_1v60.csv scripts/sram_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_liberty.py $* flow/sram_ss_100C_1v60.csv $@ --kit $(<D)
+
+$(KIT)/%_ss_100C_1v60.lib: $(KIT)/signoff/%_ss_100C_1v60.lib
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
@@ -233,11 +245,11 @@ $(HANDOFF_READBACK): $(BUILD)/reports/handoff_readback_%.rpt: $(HANDOFF)/$(DESIG
 SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN)
 MARGINS = $(SIGNOFF_RUN_DIR)/margins
 margin_run = ODB=$(SIGNOFF_RUN_DIR)/layout/final.odb SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$(1).spef \
-	LIBS="$(CELLS_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+	LIBS="$(CELLS_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(if $(filter slow,$(2)),$(SRAM_LIBS),$(SRAM_TYPICAL_LIBS))" \
 	SDC_HELPER=/opt/signoff/sdc.tcl SDC=$(FUNC_SDC) SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) SIGNOFF_MODE=func SIDE=$(3) \
 	BOUND=$(4) REPORT=$(MARGINS)/$(3)_$(1).rpt openroad -exit -no_splash scripts/margins.tcl > $(MARGINS)/$(3)_$(1).log 2>&1
 
-margins: scripts/margins.tcl
+margins: scripts/margins.tcl $(KIT_VIEWS)
 	@mkdir -p $(MARGINS)
 	$(call margin_run,ss_100C_1v60,slow,max,0.3)
 	$(call margin_run,ff_n40C_1v95,fast,min,0.1)
@@ -317,10 +329,10 @@ patch-budgets: scripts/patch_budgets.tcl scripts/patch_budgets.py eco/reentry_pa
 # and sign-off's clock power split over the same levels. Figures land in $(SIGNOFF_RUN_DIR)/clock_levels.
 CLOCK_LEVELS = $(SIGNOFF_RUN_DIR)/clock_levels
 
-clock-levels: scripts/clock_levels.tcl scripts/clock_power.py
+clock-levels: scripts/clock_levels.tcl scripts/clock_power.py $(KIT_VIEWS)
 	@mkdir -p $(CLOCK_LEVELS)
 	ODB=$(SIGNOFF_RUN_DIR)/layout/final.odb SPEF=$(SIGNOFF_RUN_DIR)/parasitics/ss_100C_1v60.spef \
-		LIBS="$(CELLS_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+		LIBS="$(CELLS_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
 		SDC_HELPER=/opt/signoff/sdc.tcl SDC=$(FUNC_SDC) SIGNOFF_CORNER=ss_100C_1v60 SIGNOFF_ROLE=slow SIGNOFF_MODE=func \
 		REPORT=$(CLOCK_LEVELS)/levels_ss_100C_1v60.rpt LEVELS=$(CLOCK_LEVELS)/levels_ss_100C_1v60.tsv \
 		openroad -exit -no_splash scripts/clock_levels.tcl > $(CLOCK_LEVELS)/levels_ss_100C_1v60.log 2>&1
@@ -444,7 +456,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_BATCHES := $(DESIGN),$(DESIGN)_eco $(DESIGN)_rev3
 REVISION_CHECKS := scan-sim xcheck targets equiv
 
-signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS) eco-views rev3-views
+signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS) $(SRAM_SIGNOFF_LIBS) eco-views rev3-views
 	@mkdir -p build/signoff
 	status=0; \
 	for batch in $(SIGNOFF_BATCHES); do \

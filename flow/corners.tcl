@@ -3,7 +3,7 @@ proc rc_rules {corner} {
 }
 
 # Both modes are timed at both corners in one session, one scene for each pair, so that every repair sees the shift
-# paths too. The SRAMs' typical view serves every scene.
+# paths too. The SRAMs' measured slow view serves the slow scenes and the kit's typical view the fast ones.
 proc scene_name {mode corner} {
     return ${mode}_$corner
 }
@@ -16,17 +16,22 @@ proc load_corners {odb {tree_built 1}} {
     read_db $odb
     read_liberty $::env(SLOW_LIB)
     read_liberty $::env(FAST_LIB)
-    foreach lib $::env(SRAM_LIBS) {
-        read_liberty $lib
+    set srams {}
+    foreach {corner variable} {slow SRAM_LIBS fast SRAM_TYPICAL_LIBS} {
+        set before [lmap lib [get_libs *] { get_name $lib }]
+        foreach lib $::env($variable) {
+            read_liberty $lib
+        }
+        set names [lmap lib [get_libs *] { get_name $lib }]
+        dict set srams $corner [lmap name $names { if {$name in $before} continue; set name }]
     }
-    set srams [lmap lib [get_libs sky130_sram_*] { get_name $lib }]
     set cells {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95}
     foreach mode $::modes {
         set_mode $mode
     }
     foreach mode $::modes {
         foreach corner $::corners {
-            define_scene [scene_name $mode $corner] -mode $mode -liberty [concat [dict get $cells $corner] $srams]
+            define_scene [scene_name $mode $corner] -mode $mode -liberty [concat [dict get $cells $corner] [dict get $srams $corner]]
         }
     }
     read_constraints $tree_built

@@ -10,7 +10,7 @@ set out $::env(HANDOFF_DIR)
 set corner [expr {$view eq "abstract" ? "slow" : $view}]
 read_db $::env(INPUT)
 read_liberty [expr {$corner eq "slow" ? $::env(SLOW_LIB) : $::env(FAST_LIB)}]
-foreach lib $::env(SRAM_LIBS) {
+foreach lib $::env([expr {$corner eq "slow" ? "SRAM_LIBS" : "SRAM_TYPICAL_LIBS"}]) {
     read_liberty $lib
 }
 set ::clock_tree_built 1

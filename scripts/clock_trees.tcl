@@ -8,8 +8,9 @@ set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/re
 
 # ROUTED DESIGN
 
+set sram_libraries [expr {$corner eq "slow" ? $::env(SRAM_LIBS) : $::env(SRAM_TYPICAL_LIBS)}]
 read_liberty $::env([dict get $corner_libraries $corner])
-foreach lib $::env(SRAM_LIBS) {
+foreach lib $sram_libraries {
     read_liberty $lib
 }
 if {[info exists ::env(DEF)]} {
@@ -185,7 +186,7 @@ set report [open $report_file w]
 puts $report "Clock trees of $design_top, $corner corner, func mode, propagated clocks"
 puts $report "Design: $source"
 puts $report "Parasitics: $spef"
-puts $report "Liberty: [file tail $::env([dict get $corner_libraries $corner])], SRAMs [join [lmap lib $::env(SRAM_LIBS) { file tail $lib }] {, }]"
+puts $report "Liberty: [file tail $::env([dict get $corner_libraries $corner])], SRAMs [join [lmap lib $sram_libraries { file tail $lib }] {, }]"
 puts $report "North band: y > $north_band_edge um. Times in ns, rising edge at the sink, no clock source latency."
 puts $report ""
 set heading [format "  %-44s %6s %8s %8s %8s %8s" group sinks min mean max skew]

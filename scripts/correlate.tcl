@@ -6,7 +6,7 @@ set source $::env(PARASITICS)
 # ROUTED BASE
 
 read_liberty $::env([dict get {slow SLOW_LIB fast FAST_LIB} $corner])
-foreach lib $::env(SRAM_LIBS) {
+foreach lib $::env([dict get {slow SRAM_LIBS fast SRAM_TYPICAL_LIBS} $corner]) {
     read_liberty $lib
 }
 read_db $::env(INPUT)

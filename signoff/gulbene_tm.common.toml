@@ -13,15 +13,18 @@ sdc = ["constraints/gulbene_tm.shift.sdc"]
 # MACROS
 
 # The layout was made with a run-time copy of each SRAM LEF in which every input pin has a gate area, so that
-# antenna repair protects the nets into the macros.
+# antenna repair protects the nets into the macros. The kit has a typical view only: the slow corner takes a view
+# with the read and setup tables measured at ss, 1.60 V and 100 C, and the other corners the kit's.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/gulbene_tm/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/gulbene_tm/kit/signoff/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/gulbene_tm/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { slow = "build/gulbene_tm/kit/signoff/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # CROSSINGS
