@@ -159,11 +159,12 @@ module xcheck_tb;
     repeat (200) @(negedge core_clk);
 
     // CoDel at target 0 and interval 1 tick, with the output held, marks or drops the descriptors of one flow
-    // and so sends report words.
+    // and so sends report words. Each is longer than one maximum packet, so that every verdict with a descriptor
+    // still queued behind it may signal.
     ahb_access(1, REG_TARGET, 32'd0, data);
     ahb_access(1, REG_INTERVAL, 32'd1, data);
     deq_ready = 0;
-    for (int i = 0; i < DESCRIPTORS; i++) enqueue(9, 64 + 100 * i, DESCRIPTORS + i);
+    for (int i = 0; i < DESCRIPTORS; i++) enqueue(9, 2000 + 100 * i, DESCRIPTORS + i);
     repeat (400) @(negedge core_clk);
     deq_ready = 1;
     repeat (300) @(negedge core_clk);
