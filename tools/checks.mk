@@ -60,10 +60,13 @@ scan-sim: $(CHECK_NETLIST) $(SCAN_REPORT) tests/scan/scan_tb.sv
 # Chain 2 is cut, chain 5 inverted and chain 6 reported a flop too long, and each must be told apart.
 scan-sim-bad: $(CHECK_NETLIST) $(SCAN_REPORT) tests/scan/scan_tb.sv tests/cases/scan_bad.py tests/cases/netlist.py
 	@mkdir -p $(CASES_DIR)
-	python3 tests/cases/scan_bad.py $(CHECK_NETLIST) $(SCAN_REPORT) $(CASES_DIR)/scan_bad.v $(CASES_DIR)/scan_bad.rpt
+	python3 tests/cases/scan_bad.py $(CHECK_NETLIST) $(SCAN_REPORT) $(CASES_DIR)/scan_bad.v $(CASES_DIR)/scan_bad.rpt \
+		| tee $(CASES_DIR)/scan_bad.txt
 	@if $(call judge_run,$(call scan_sim,$(CASES_DIR)/scan_bad.v,$(CASES_DIR)/scan_bad.rpt,$(CASES_DIR)/scan_bad.log),$(CASES_DIR)/scan_bad.log,SCAN); \
 		then echo "the scan shift passed the bad netlist"; exit 1; fi
-	@$(call expect_lines,"chain 2 .*FAIL lost bits" "chain 5 .*FAIL inverted" "chain 6 .*FAIL length: 592 flops in the report$(comma) 591" "SCAN FAIL",$(CASES_DIR)/scan_bad.log)
+	@reported=$$(sed -n 's/^chain 6: reported with \([0-9]*\) flops$$/\1/p' $(CASES_DIR)/scan_bad.txt); \
+		test -n "$$reported" || { echo "no reported length of chain 6 in $(CASES_DIR)/scan_bad.txt"; exit 1; }; \
+		$(call expect_lines,"chain 2 .*FAIL lost bits" "chain 5 .*FAIL inverted" "chain 6 .*FAIL length: $$reported flops in the report$(comma) $$((reported - 1)) shift cycles" "SCAN FAIL",$(CASES_DIR)/scan_bad.log)
 	@test "$$(grep -c ', PASS$$' $(CASES_DIR)/scan_bad.log)" -eq 5 || { echo "a sound chain failed"; exit 1; }
 	@echo "the scan shift failed the cut, inverted and misreported chains, and passed the other five"
 
