@@ -91,9 +91,11 @@ Findings
      - The SRAMs have a 25 C typical view only. The one 100 C view of the family is several nanoseconds
        slower, which would break every half-cycle read.
      - medium
-     - No change. Capture flops stay beside the macros with no logic in the read path, and every figure
-       that rests on the typical view is marked as an estimate.
-     - macro read-path slack at the slow corner, marked as an estimate in the run records
+     - The slow corner takes read and setup tables simulated on the kit's netlist at ss, 1.60 V, 100 C
+       (``scripts/sram_characterise.py``). A 1 leaves dout 2.8 to 4.9 ns after the falling edge, and the
+       capture flops beside the macros keep +0.73 ns. The outputs' transition of 0.58 to 2.0 ns at ss is over
+       the 0.5 ns slew limit, which no layout change mends (open).
+     - sign-off setup and slew at ss with that view
    * - S1
      - Shaper at 10 Mb/s with 1514-byte descriptors. The charge came at the output load, after the next
        search, so descriptors left in back-to-back pairs followed by 2.4 ms of silence.

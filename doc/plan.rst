@@ -446,9 +446,11 @@ At the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 3% setup uncertainty the 
 cycle. A north input has 7.9 ns inside the block after its 4.5 ns budget, and a west input 8.4 ns after
 11 ns at 20 ns with 0.6 ns of uncertainty. Every output is driven from a flop and no input reaches an output
 through logic alone, because 11 ns in plus 11 ns out exceeds the fabric period. A macro read has the half
-cycle after the falling edge, about 5.3 ns after the macro's own delay and derate, which the capture flop
-beside the macro meets. The macros have a typical view only, so that figure is an estimate. The 512-bit
-search is one cycle, built as a two-level priority tree.
+cycle after the falling edge. At ss the macros' simulated view puts a 1 on dout 2.8 to 4.9 ns after the
+falling edge (0.002 to 0.05 pF), and the precharge after the rising edge before it has already brought every
+other bit to 0, so the capture flop beside the macro keeps about 0.7 ns. The view comes from the kit's
+schematic netlist, without the wiring of the macro's layout. The 512-bit search is one cycle, built as a
+two-level priority tree.
 
 Scan and clock gating
 ---------------------
