@@ -235,10 +235,43 @@ report_corners "ECO placed"
 set new_names [lmap inst $new_insts { string map {\\ ""} [$inst getName] }]
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells $new_names]
+
+# Buffers go in only on nets that the patch reads, drives or takes pins from, and on the logic between its
+# outputs and the next registers. The placement estimates read the base's other paths later than its
+# extraction does, the SRAM reads at ss among them, and buffers put into those made them later when routed.
+proc fanout_nets {nets} {
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return [dict keys $seen]
+}
+set output_nets [lmap port [dict keys $eco_outputs] { dict get $patch_net $port }]
+set patch_nets [lsort -unique [concat [dict values $patch_net] $rewired_nets $new_nets [fanout_nets $output_nets]]]
+foreach net [$block getNets] {
+    $net setDoNotTouch 1
+}
+foreach net $patch_nets {
+    $net setDoNotTouch 0
+}
+puts "ECO repair nets: [llength $patch_nets] of [llength [$block getNets]]"
 repair_timing -setup -sequence size -setup_margin 0.0
 repair_design -slew_margin $slew_margin
 repair_timing -setup -sequence {size buffer swap} -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 unset_dont_touch [get_cells *]
 set_dont_touch [get_cells spare*]
 foreach inst $base_insts {
