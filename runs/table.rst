@@ -2,7 +2,8 @@ Run table
 =========
 
 One row for each run that decided something. Slack is at the slow corner in ``func`` unless the record says
-otherwise. Figures on SRAM read paths rest on the typical-only SRAM view and are estimates.
+otherwise. Figures on SRAM read paths rest on the kit's typical SRAM view and are estimates, up to the rows of
+the byte bound, which time the slow corner with the simulated SRAM view.
 
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
 run                     stage reached   WNS ns    TNS ns    hold ns   overflow  DRC       area          record
@@ -67,4 +68,12 @@ release 1.2.1 in one    GDS, sign-off   +0.207 /  0         +0.031 /  0 / 0 /   
 piece (clean, three     SIGNOFF PASS    +0.044 /            +0.031 /  0                   core, 47.5%
 revisions, db8003e)                     +0.048              +0.031    (global
                                                             (ff)      route)
+byte bound ECO trials   ECO route,      -0.453    n/a       n/a       1 to 8    not run   +148 to 309   codel_bound_sram_view.rst
+1 to 7 (not kept)       flow's report   to                            (global             cells
+                                        +0.123                        route)
+byte bound base         GDS, sign-off   +0.371    0         +0.151    not read  0         6.253 mm2     codel_bound_sram_view.rst
+(simulated SRAM view)   SIGNOFF FAIL                        (ff)                          core
+byte bound ECO trial 8  ECO route,      +0.068    0         not read  4         not read  +165 cells    codel_bound_sram_view.rst
+(second revision)       flow's report                                 (global
+                                                                      route)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================

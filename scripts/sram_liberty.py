@@ -1,21 +1,13 @@
 #!/usr/bin/env python3
-"""Liberty of one kit SRAM macro at a measured corner, from the kit's TT 25 C Liberty and sram_characterise.py's CSV.
+"""Liberty of a kit SRAM macro at a measured corner: the kit's TT 25 C view with the read arcs and setup tables
+of scripts/sram_characterise.py's CSV.
 
-    scripts/sram_liberty.py MACRO CSV OUT [--process-name ss] [--voltage 1.60] [--temperature 100]
+    scripts/sram_liberty.py MACRO CSV OUT --kit KIT_LIB_DIR [--process-name ss] [--voltage 1.60] [--temperature 100]
 
-It copies the kit's Liberty and changes only: the library name, nom_process, nom_voltage, nom_temperature, the
-operating conditions and the supply's voltage_map; the CELL_TABLE template's index values and every dout arc's
-cell_rise, cell_fall, rise_transition and fall_transition (the measured grid); and the setup_rising tables of
-every input, which move to a new template SETUP_TABLE with the measured clock and data transitions. Pin
-capacitances, power, leakage, min_pulse_width, minimum_period, the hold tables and the max_transition of 0.04 ns
-on the address and mask buses stay as the kit has them; they were not measured.
-
-What the dout arcs hold: the macro's outputs are driven straight by the sense amplifiers. A 1 appears after the
-clock's falling edge (cell_rise, rise_transition, measured from that edge). A 0 that follows a 1 appears when the
-precharge of the next rising edge resets the outputs, before the falling edge, so the falling output has no delay
-from the falling edge; cell_fall and fall_transition take the rising output's values, which bound the time at
-which the whole word is valid after the falling edge, as the kit's Liberty does with equal tables. The output fall
-after the rising edge is in the CSV as arc clk_rise_to_dout and is not in this Liberty.
+Pin capacitance, power, leakage, pulse width, minimum period, hold and the 0.04 ns limit on the address and mask
+buses stay the kit's; they were not measured. A 0 that follows a 1 leaves dout with the precharge after the
+rising edge, before the falling edge, so cell_fall and fall_transition take the rising output's tables, which
+bound the time at which the whole word is valid, as the kit's view does with equal tables.
 """
 import argparse
 import csv
