@@ -128,7 +128,11 @@ last check at 2,713 s)::
   a limit of its own; even at 0.002 pF the simulated output takes 0.58 ns. No layout change mends that; the
   capture flops' inputs stay within the constraints' 1.5 ns.
 - goals: clock power 9.26 mW against 9.0 (release 1.2.1: 8.56). Synthesis of the changed RTL moved the
-  placement and the tree with it; the tree was not looked into.
+  placement, and the tree builder made a larger tree on it. ``make clock-levels`` on the base's sign-off run:
+  454 buffers and 13 clock gates, sinks at levels 9 and 10, 100.5 mm of clock wire, insertion 4.746 / 4.950 /
+  5.124 ns (min / mean / max), skew 0.378 ns over the registers and SRAM pins, against 329 buffers, levels 7
+  to 9, 91.6 mm, 4.069 / 4.292 / 4.460 ns and 0.391 ns in release 1.2.1. The cause in the builder was not
+  looked into.
 
 The second and third revisions (``-j 7`` each, side by side) fail the same checks, for the same reasons, and
 the second also its goal of at most 150 cells added::
