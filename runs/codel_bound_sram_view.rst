@@ -156,7 +156,7 @@ power, mW                   139.0           139.9         139.9         139.9
 cells added                 n/a             n/a           165           0
 ==========================  ==============  ============  ============  ============
 
-CI rehearsal: a clean clone of e6fef32 beside the lock, with an empty HOME, ran ``.ci/run``: 18 passed, 1
+CI rehearsal: a clean clone of e6fef32 with an empty HOME ran ``.ci/run``: 18 passed, 1
 failed, the function check (bench and coverage failed, mutants open, on the registers and reentry runs).
 
 Not run or not checked: a clean-checkout ``make signoff`` in one piece, the release runs, the hand-off
