@@ -5,9 +5,11 @@ TOOL_CPUS ?= 0-7
 SYNTH_RUN = taskset -c $(TOOL_CPUS) gatesyn
 PNR_RUN = taskset -c $(TOOL_CPUS) laypnr -exit
 EQUIV_RUN = eqcheck
-# The router's tree builder spends skew on timing unless its own option bounds it, and its slew aim at the
-# registers keeps the typical corner's 150 ps limit.
-CLOCK_TREE_ARGS := -max_skew 0.15 -max_sink_slew 0.30
+# The router's tree builder keeps back its own reserve for routing from a skew bound (401 ps on the byte-bound
+# base), and under a bound of 0.15 ns it balanced to no skew with 39 more buffers and 6 mm more wire. The flow
+# balances the tree itself on the global routes and again on the routed extraction, so the builder gets no bound.
+# Its slew aim at the registers keeps the typical corner's 150 ps limit.
+CLOCK_TREE_ARGS := -max_sink_slew 0.30
 TOOL_VERSIONS = gatesyn laypnr poppy eqcheck
 
 # SYNTHESIS
