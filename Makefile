@@ -69,6 +69,12 @@ $(BUILD)/settings/%.tcl: $(SETTINGS) FORCE
 
 FORCE:
 
+# The tree builder's options are a stamp of their own as well.
+$(BUILD)/settings/clock_tree_args.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(CLOCK_TREE_ARGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # KIT VIEWS
 
 # The SRAM views limit address and mask slew to 0.04 ns, which stops repair at the slow corner: the run-time copies
@@ -81,10 +87,16 @@ $(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 
 $(KIT)/signoff/%_ss_100C_1v60.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_ss_100C_1v60.csv scripts/sram_liberty.py
 	@mkdir -p $(@D)
-	python3 scripts/sram_liberty.py $* flow/sram_ss_100C_1v60.csv $@ --kit $(<D)
+	python3 scripts/sram_liberty.py $* flow/sram_ss_100C_1v60.csv $@ --kit $(<D) --cell-lib $(SLOW_LIB)
 
-$(KIT)/%_ss_100C_1v60.lib: $(KIT)/signoff/%_ss_100C_1v60.lib
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+# Sign-off's view takes the ss cells' limit on the macros' outputs, which the measured dout transitions exceed
+# even at the smallest load. The layout's copy keeps the kit's 0.5 ns there, so that the repair keeps the loads on
+# dout as small as it can.
+$(KIT)/%_ss_100C_1v60.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_ss_100C_1v60.csv scripts/sram_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_liberty.py $* flow/sram_ss_100C_1v60.csv $@.view --kit $(<D)
+	sed '/max_transition *: *0.04 *;/d' $@.view > $@
+	rm $@.view
 
 $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
@@ -108,7 +120,8 @@ include tools/sim.mk
 # STAGES
 
 STAGES := 2_floorplan 3_pins 4_power 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place 8_1_spare_cells
-COMMON := $(call sums,flow/common.tcl $(FUNC_SDC)) $(BUILD)/settings/DESIGN.tcl
+# Every stage reads the SRAM views, so a change of their content starts the flow again.
+COMMON := $(call sums,flow/common.tcl $(FUNC_SDC) $(SRAM_LIBS) $(SRAM_TYPICAL_LIBS) $(SRAM_LEFS)) $(BUILD)/settings/DESIGN.tcl
 
 define stage
 $(BUILD)/$(1).odb: $(call sums,$(2) flow/$(1).tcl) $(COMMON) $(foreach section,$(3),$(BUILD)/settings/$(section).tcl)
@@ -128,6 +141,7 @@ $(eval $(call stage,8_1_spare_cells,$(BUILD)/8_detail_place.odb,SPARES))
 # Clock tree, routing and the final database, outside CI. Each of these stages times both corners.
 ROUTE_STAGES := 9_clock_tree 10_global_route 11_detail_route 11_1_clock_balance 12_finish
 $(eval $(call stage,9_clock_tree,$(BUILD)/8_1_spare_cells.odb,PLACEMENT CORNERS CLOCK_TREE))
+$(BUILD)/9_clock_tree.odb: $(BUILD)/settings/clock_tree_args.txt
 $(eval $(call stage,10_global_route,$(BUILD)/9_clock_tree.odb,ROUTING CORNERS CLOCK_TREE GLOBAL_ROUTE))
 $(eval $(call stage,11_detail_route,$(BUILD)/10_global_route.odb,ROUTING CORNERS GLOBAL_ROUTE DETAILED_ROUTE))
 $(eval $(call stage,12_finish,$(BUILD)/11_1_clock_balance.odb,ROUTING CORNERS FINISH))

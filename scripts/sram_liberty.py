@@ -2,9 +2,12 @@
 """Liberty of a kit SRAM macro at a measured corner: the kit's TT 25 C view with the read arcs and setup tables
 of scripts/sram_characterise.py's CSV.
 
-    scripts/sram_liberty.py MACRO CSV OUT --kit KIT_LIB_DIR [--process-name ss] [--voltage 1.60] [--temperature 100]
+    scripts/sram_liberty.py MACRO CSV OUT --kit KIT_LIB_DIR [--cell-lib CELLS.lib] [--process-name ss]
+        [--voltage 1.60] [--temperature 100]
 
-Pin capacitance, power, leakage, pulse width, minimum period, hold and the 0.04 ns limit on the address and mask
+With --cell-lib the library's default_max_transition, which binds the dout pins, is that of the standard-cell
+library of the same corner: the kit's 0.5 ns belongs to its 25 C view, and at ss the measured outputs take more
+than 0.5 ns even at the smallest load. Pin capacitance, power, leakage, pulse width, minimum period, hold and the 0.04 ns limit on the address and mask
 buses stay the kit's; they were not measured. A 0 that follows a 1 leaves dout with the precharge after the
 rising edge, before the falling edge, so cell_fall and fall_transition take the rising output's tables, which
 bound the time at which the whole word is valid, as the kit's view does with equal tables.
@@ -60,6 +63,8 @@ def main():
     parser.add_argument("csv")
     parser.add_argument("out")
     parser.add_argument("--kit", required=True, help="the kit's SRAM Liberty folder")
+    parser.add_argument("--cell-lib", help="the standard-cell Liberty of the same corner; without it the kit's "
+                        "default_max_transition stays")
     parser.add_argument("--process-name", default="ss")
     parser.add_argument("--voltage", type=float, default=1.60)
     parser.add_argument("--temperature", type=float, default=100.0)
@@ -116,10 +121,20 @@ def main():
     text, count = re.subn(r"voltage_map \( VCCD1, [\d.]+ \)", "voltage_map ( VCCD1, %g )" % args.voltage, text)
     if count != 1:
         fail("no voltage_map of VCCD1")
+    if args.cell_lib:
+        cells = re.findall(r"^\s*default_max_transition\s*:\s*([\d.]+)\s*;", open(args.cell_lib).read(), flags=re.M)
+        if len(cells) != 1:
+            fail("no single default_max_transition in " + args.cell_lib)
+        text, count = re.subn(r"(^\s*default_max_transition\s*:\s*)[\d.]+",
+                              lambda m: m.group(1) + "%g" % float(cells[0]), text, flags=re.M)
+        if count != 1:
+            fail("no single default_max_transition in " + source)
     text = re.sub(r"^(library \(.*?\)\{\n)", r"\1    /* %s at %s, %g V, %g C: read arcs and setup measured by "
                   r"scripts/sram_characterise.py with ngspice on the kit netlist; pin capacitance, power, leakage, "
-                  r"min_pulse_width, minimum_period and hold are the kit's TT 1.8 V 25 C values, not measured. */\n"
-                  % (args.macro, args.process_name, args.voltage, args.temperature), text, count=1, flags=re.M)
+                  r"min_pulse_width, minimum_period and hold are the kit's TT 1.8 V 25 C values, not measured%s. */\n"
+                  % (args.macro, args.process_name, args.voltage, args.temperature,
+                     "; default_max_transition is the standard cells' at this corner" if args.cell_lib else ""),
+                  text, count=1, flags=re.M)
 
     # templates
     start, end = blocks(text, r"lu_table_template\(CELL_TABLE\)")[0]
