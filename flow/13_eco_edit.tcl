@@ -265,6 +265,7 @@ foreach net $patch_nets {
     $net setDoNotTouch 0
 }
 puts "ECO repair nets: [llength $patch_nets] of [llength [$block getNets]]"
+set_dont_use $eco_dont_use
 repair_timing -setup -sequence size -setup_margin 0.0
 repair_design -slew_margin $slew_margin
 repair_timing -setup -sequence {size buffer swap} -setup_margin $eco_setup_margin

@@ -154,15 +154,20 @@ set spare_near {
 
 # CLOCK TREE
 
+# On the byte-bound base the capture registers of the SRAM reads sit by the macros, and the nets above the leaves
+# drew most of the tree's switching power beside the leaves themselves. Leaves span up to 200 um, every level
+# above them takes the non-default rule's wider spacing, and each SRAM clock pin's leaf is fed from a register
+# leaf within 200 um, or from the nearer of the two nearest: the timer's clock power on the routed base fell from
+# 9.82 to 9.43 mW (at 150 um, the upper half of the levels on the rule and feeds within 600 um).
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_leaf_size 30
-set clock_leaf_diameter 150.0       ;# um
+set clock_leaf_diameter 200.0       ;# um
 set clock_macro_buffer sky130_fd_sc_hd__clkbuf_2   ;# its delay at an SRAM pin's load matches a loaded register leaf
 set clock_gates_with_registers 0
-set clock_wide_levels half          ;# levels of clock nets on the non-default rule
+set clock_wide_levels full          ;# levels of clock nets on the non-default rule
 set clock_macros_apart 1           ;# SRAM clock pins on leaves of their own
-set clock_macro_reach 600.0         ;# um from an SRAM clock pin to the leaf that feeds its own
-set clock_macro_choices 5
+set clock_macro_reach 200.0         ;# um from an SRAM clock pin to the leaf that feeds its own
+set clock_macro_choices 2
 # The tree is balanced on the global routes by resizing the buffers above its leaves.
 set clock_balance_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -206,11 +211,13 @@ set eco_scan_register sky130_fd_sc_hd__sdfxtp_1
 # base's wires already take, and the incremental global route left 5 gcells over on met1 and met2; 4 sites
 # spread them to 0, 2 left 6.
 set eco_cell_padding 4
-# The ECO's buffering stops 0.2 ns short of zero by its placement estimate. On the release 1.2 base, with the
-# cells packed, that left the patch's paths +0.085 ns routed with 131 cells added (0.1 ns short left +0.140 ns
-# with 151, over the goal of 150); with the padding above it adds 133, and sign-off reads +0.044 ns, where the
-# placement estimate read +0.147.
-set eco_setup_margin -0.2
+# The ECO's buffering stops 0.3 ns short of zero by its placement estimate, which takes the patch's nets shorter
+# than they route beside the CoDel unit's registers. On the byte-bound base a clkbuf_1 that the repair put in met
+# its estimate and took 0.75 ns into 41 fF when routed, so the two weakest buffers are left out. On the base with
+# the tree of 200 um leaves the repair added 151 cells stopping 0.2 ns short, and the flow's routed report read
+# +0.136 ns; stopping 0.3 ns short it adds 147, and the report reads +0.131 ns.
+set eco_setup_margin -0.3
+set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 
 # The third revision's clamp is a metal-only change on spare cells. It reads the data input of every bit of the
 # interval register and drives that of bit 0.
