@@ -305,22 +305,25 @@ Plan
 ~~~~
 
 * Registers are clustered by their density. In the dense regions they stand about 20 um apart (about 2,900 a
-  mm2), so a leaf of up to 30 registers spans up to 150 um. Release 1.1's leaves held 18.9 registers on
+  mm2), and a leaf takes up to 30 registers within 200 um. Release 1.1's leaves held 18.9 registers on
   average (224 leaves). The builder aims at 0.30 ns of slew at the registers at ss, which keeps the 150 ps
-  clock slew limit at tt (the signed-off base reads 145.2 ps).
+  clock slew limit at tt (release 1.2.1 reads 145.2 ps, the byte-bound base 140.3 ps).
 * The SRAM clock pins leave the tree while it is built, so that the tree's depth follows the register region
   and not the die. Each pin then gets a leaf of its own, a ``clkbuf_2`` beside the pin outside the macro halo,
   whose delay at the pin's load is close to that of a loaded register leaf. Its input is that of a register
-  leaf on the free clock within 600 um of the pin (or among the five nearest, for the pins in the far
-  corners), the one whose registers' mean arrival at ss lies nearest the mean of all registers. A leaf behind
+  leaf on the free clock within 200 um of the pin (or of the two nearest, where none is that near), the one
+  whose registers' mean arrival at ss lies nearest the mean of all registers. Since the SRAM views at ss pull
+  the read data's capture registers to the macros, most pins have register leaves that near. A leaf behind
   a clock gate never feeds an SRAM.
 * Clock gates stay where placement puts them, among the logic that drives their enable, and the builder takes
   them as sinks with the time behind them. Moving each gate to the median of its registers made the tree a
   stage deeper.
-* The builder joins clusters level by level, and its bound on skew comes from the tool settings (tools/).
-* Clock nets above the leaves route on met3 and met4, and the upper half of the levels takes the builder's
-  non-default rule of double width and spacing. Leaves route on any signal layer, since their registers' pins
-  are on met1.
+* The builder joins clusters level by level, with no skew bound of its own (tool settings, tools/): under a
+  bound it keeps a reserve for routing, which took up all of 0.15 ns, and balanced the tree with more stages
+  that the balance steps below make again anyway.
+* Clock nets above the leaves route on met3 and met4, on the builder's non-default rule: the default width
+  and 2.4 to 4.6 times the default spacing, which lowers their coupling capacitance. Leaves route on any signal
+  layer, without the rule, since their registers' pins are on met1.
 * The builder's own wire model does not see the skew that routing gives its subtrees: its estimate read 0.09
   to 0.11 ns, the routed layout 0.6 to 0.8 ns, almost all of it between subtrees, since the registers of one
   leaf arrive within a few picoseconds. The buffers above the leaves are therefore resized to bring the

@@ -76,4 +76,16 @@ byte bound base         GDS, sign-off   +0.371    0         +0.151    not read  
 byte bound ECO trial 8  ECO route,      +0.068    0         not read  4         not read  +165 cells    codel_bound_sram_view.rst
 (second revision)       flow's report                                 (global
                                                                       route)
+tree trials on the      routed, flow's  +0.087    0         not read  not read  0         6.253 mm2     clock_power_byte_bound.rst
+byte-bound base (not    report          to                                                core
+kept)                                   +0.135
+byte-bound ECO trials   ECO route,      -0.063    n/a       n/a       not read  not read  +137 to 158   clock_power_byte_bound.rst
+(scratch, not kept)     flow's report   to                                                cells
+                                        +0.136
+byte-bound base, tree   GDS, sign-off   +0.222    0         +0.142    2         0         6.253 mm2     clock_power_byte_bound.rst
+of 200 um leaves        SIGNOFF FAIL                        (ff)      (global             core
+                                                                      route)
+byte-bound second and   GDS, sign-off   +0.133 /  0         +0.142 /  2 / 0     0         +147 / 0      clock_power_byte_bound.rst
+third revisions         SIGNOFF FAIL    +0.134              +0.142    (incre-             cells
+                                                            (ff)      mental)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
