@@ -533,7 +533,7 @@ ci-flow: $(BUILD)/$(LAST_STAGE).odb
 
 equiv: $(BUILD)/equiv/pass
 
-early: $(BUILD)/$(LAST_STAGE).odb
+early: $(BUILD)/$(LAST_STAGE).odb $(SRAM_SIGNOFF_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(LAST_STAGE).def
 
 # The floorplan check runs in the open tools on the DEF, apart from the flow that made it.
