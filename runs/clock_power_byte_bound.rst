@@ -150,5 +150,11 @@ incremental route 2 on met1, the third's 0. The detailed routes of all three end
 sign-off's routing and DRC checks pass. ``runs/layout_byte_bound.png`` is the base's detailed route, drawn by
 ``scripts/routed_picture.tcl`` from its DEF.
 
-Not run: a clean-checkout ``make signoff`` in one piece, the release runs, the hand-off read-back and ``make
+``make handoff-readback`` on the base's views, one corner a session: 276 pins, none without a shape, the same
+pins in the LEF and the Liberty, and every path it reports met at both corners. Not run: the read-back of the
+second and third revisions' views, a clean-checkout ``make signoff`` in one piece, the release runs and ``make
 correlation`` on these layouts.
+
+CI rehearsal: a clean clone of a0402fa with an empty HOME ran ``.ci/run``: 18 passed, 1 failed, the function
+check (bench and coverage failed and mutants open, on the registers and reentry runs). The clone of 7ca8582
+before it also failed ``make early``, which had not built sign-off's SRAM views (commit a0402fa).
