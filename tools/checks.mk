@@ -173,14 +173,16 @@ registers_run = $(CHECK_SIM) $(wildcard tb/models/*.v) $(1) $(2)/gulbene_tm_mode
 	--top gulbene_tm_tb +test=registers +period_ns=12.8 > $(3) 2>&1
 
 # The run fails on every revision in the counter write cases of DROP_COUNT and MARK_COUNT, whose bursts end
-# with a descriptor that leaves the block empty and is not signalled (a listed miss in signoff/pending). Both
-# checks take out those lines alone, and fail on any other mismatch or on a run that did not finish.
+# with a descriptor that leaves the block empty and is not signalled (a listed miss in tb/pending). The checks
+# take out those lines alone, and fail on any other mismatch, on a run that did not finish, and on a run that
+# counted more mismatches than it printed.
 REGISTERS_LISTED := ^MISMATCH in core cycle [0-9]+ \([0-9.]+ ns\): (bench: the burst does not end with a signal in cycle [0-9]+|(DROP|MARK)_COUNT after a write 4 cycles from a count at 0[0-9a-f]+: expected 00000001, seen 00000000)$$
 
 define judge_registers
 	status=0; $(1) || status=$$?; \
 		grep -v -e 'warning:' -e '^ *Time:' $(2) || true; \
 		test $$status -eq 0 && grep -qx -e 'BENCH PASS' -e 'BENCH FAIL' $(2) && \
+		{ grep -qx 'BENCH PASS' $(2) || grep -qx "$$(grep -c '^MISMATCH' $(2)) mismatches in test registers" $(2); } && \
 		! grep '^MISMATCH' $(2) | grep -v -E '$(REGISTERS_LISTED)'
 endef
 
@@ -199,3 +201,34 @@ interval-clamp-registers-bad: $(ECO_DESIGN) $(REV3_DESIGN)
 		grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$"; then \
 		echo "the registers run failed the second revision's RTL beyond the INTERVAL read-back"; exit 1; fi
 	@echo "the third revision's registers run failed the second revision's RTL at the INTERVAL read-back of 65535 alone"
+
+# REGISTERS RUN, LISTED MISS
+
+.PHONY: registers-listed registers-listed-bad
+
+# The registers run of each revision, on its own RTL and bench, fails in the listed counter write lines alone.
+# This stands in for the locked registers run while that fails (tb/pending).
+registers-listed: $(ECO_DESIGN) $(REV3_DESIGN)
+	@mkdir -p $(CHECKS_DIR)/registers
+	@echo "registers run of the base"
+	@$(call judge_registers,$(call registers_run,$(RTL_FILES),tb,$(CHECKS_DIR)/registers/base.log),$(CHECKS_DIR)/registers/base.log)
+	@echo "registers run of the second revision"
+	@$(call judge_registers,$(call registers_run,$(ECO_RTL_FILES),$(ECO_SRC)/tb,$(CHECKS_DIR)/registers/revision2.log),$(CHECKS_DIR)/registers/revision2.log)
+	@echo "registers run of the third revision"
+	@$(call judge_registers,$(call registers_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/registers/revision3.log),$(CHECKS_DIR)/registers/revision3.log)
+	@echo "the registers run failed each revision in the listed counter write lines alone"
+
+# The second revision's RTL under the third revision's bench fails the INTERVAL read-backs as well, and the
+# check must fail it on those lines.
+registers-listed-bad: $(ECO_DESIGN) $(REV3_DESIGN)
+	@mkdir -p $(CASES_DIR)
+	@if $(call judge_registers,$(call registers_run,$(ECO_RTL_FILES),$(REV3_SRC)/tb,$(CASES_DIR)/registers_listed_mixed.log),$(CASES_DIR)/registers_listed_mixed.log) \
+		> /dev/null; then \
+		echo "the listed registers check passed the second revision's RTL under the third revision's bench"; exit 1; fi
+	@grep -qx "$$(grep -c '^MISMATCH' $(CASES_DIR)/registers_listed_mixed.log) mismatches in test registers" \
+		$(CASES_DIR)/registers_listed_mixed.log || { echo "the mixed run did not finish with all its mismatches printed"; exit 1; }
+	@grep '^MISMATCH' $(CASES_DIR)/registers_listed_mixed.log | grep -v -E '$(REGISTERS_LISTED)' > $(CASES_DIR)/registers_listed_mixed.unlisted || true
+	@test -s $(CASES_DIR)/registers_listed_mixed.unlisted || { echo "the mixed run has no line beyond the listed ones"; exit 1; }
+	@if grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$" $(CASES_DIR)/registers_listed_mixed.unlisted; then \
+		echo "the mixed run failed beyond the INTERVAL read-back"; exit 1; fi
+	@echo "the listed registers check failed the second revision's RTL under the third revision's bench, at the INTERVAL read-back alone"
