@@ -580,7 +580,7 @@ CI_CORES ?= $(shell nproc)
 # Each check runs even when an earlier one failed, and the closing line counts them.
 CI_TARGETS := ci-function ci-flow check-design-bad equiv early check-floorplan check-floorplan-bad scan-sim \
 	scan-sim-bad xcheck xcheck-bad targets targets-bad codel-unit codel-unit-bad interval-clamp interval-clamp-bad \
-	interval-clamp-registers interval-clamp-registers-bad
+	interval-clamp-registers interval-clamp-registers-bad registers-listed registers-listed-bad
 
 ci:
 	@passed=0; failed=0; \
