@@ -232,3 +232,31 @@ registers-listed-bad: $(ECO_DESIGN) $(REV3_DESIGN)
 	@if grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$" $(CASES_DIR)/registers_listed_mixed.unlisted; then \
 		echo "the mixed run failed beyond the INTERVAL read-back"; exit 1; fi
 	@echo "the listed registers check failed the second revision's RTL under the third revision's bench, at the INTERVAL read-back alone"
+
+# The same run on the netlist of the build (the placed netlist until the final one exists), on the kit's cell
+# models, with the bench of the netlist's own revision. The base netlist under the third revision's bench must
+# fail it at the INTERVAL read-backs.
+REGISTERS_TB = $(dir $(patsubst %/,%,$(dir $(firstword $(RTL_FILES)))))tb
+registers_gates_run = $(GATE_SIM) $(1) $(2)/gulbene_tm_model.sv $(2)/gulbene_tm_tb.sv --top gulbene_tm_tb \
+	+test=registers +period_ns=12.8 > $(3) 2>&1
+
+.PHONY: registers-gates registers-gates-bad
+
+registers-gates: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/registers
+	@echo "registers run of $(CHECK_NETLIST) with $(REGISTERS_TB)"
+	@$(call judge_registers,$(call registers_gates_run,$(CHECK_NETLIST),$(REGISTERS_TB),$(CHECKS_DIR)/registers/netlist.log),$(CHECKS_DIR)/registers/netlist.log)
+	@echo "the registers run failed $(CHECK_NETLIST) in the listed counter write lines alone"
+
+registers-gates-bad: $(CHECK_NETLIST) $(REV3_DESIGN)
+	@mkdir -p $(CASES_DIR)
+	@if $(call judge_registers,$(call registers_gates_run,$(CHECK_NETLIST),$(REV3_SRC)/tb,$(CASES_DIR)/registers_gates_mixed.log),$(CASES_DIR)/registers_gates_mixed.log) \
+		> /dev/null; then \
+		echo "the listed registers check passed $(CHECK_NETLIST) under the third revision's bench"; exit 1; fi
+	@grep -qx "$$(grep -c '^MISMATCH' $(CASES_DIR)/registers_gates_mixed.log) mismatches in test registers" \
+		$(CASES_DIR)/registers_gates_mixed.log || { echo "the mixed run did not finish with all its mismatches printed"; exit 1; }
+	@grep '^MISMATCH' $(CASES_DIR)/registers_gates_mixed.log | grep -v -E '$(REGISTERS_LISTED)' > $(CASES_DIR)/registers_gates_mixed.unlisted || true
+	@test -s $(CASES_DIR)/registers_gates_mixed.unlisted || { echo "the mixed run has no line beyond the listed ones"; exit 1; }
+	@if grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$" $(CASES_DIR)/registers_gates_mixed.unlisted; then \
+		echo "the mixed run failed beyond the INTERVAL read-back"; exit 1; fi
+	@echo "the listed registers check failed $(CHECK_NETLIST) under the third revision's bench, at the INTERVAL read-back alone"
