@@ -386,9 +386,10 @@ Limits
   'tool:', so they stand in ``tb/pending`` as such rows, in RTL and at gate level, whose reasons name the
   locked bench as the fault. Coverage and mutants are not measured while they fail. ``make registers-listed``
   checks that each revision's registers run fails in the counter write lines alone (its bad case is the second
-  revision's RTL under the third revision's bench, which also fails the ``INTERVAL`` read-backs), and ``make
-  codel-unit`` checks the re-entry count at the unit with 16383 bytes queued. Nothing stands in for the base's
-  ``reentry`` cases or for either run at gate level.
+  revision's RTL under the third revision's bench, which also fails the ``INTERVAL`` read-backs), ``make
+  registers-gates`` checks the same of a netlist on the kit's cell models, and ``make codel-unit`` checks the
+  re-entry count at the unit with 16383 bytes queued. Nothing stands in for the base's ``reentry`` cases or
+  for the ``reentry`` run at gate level.
 * An idle period beyond the 2^21-tick wrap of the CoDel times (268 M cycles) is not simulated. The runs
   cover idle periods beyond 16 intervals at short intervals, where the scrub clamp acts.
 * The deficit can't reach its saturation limits. A refill happens only at zero or below and adds at most
