@@ -386,10 +386,13 @@ Limits
   'tool:', so they stand in ``tb/pending`` as such rows, in RTL and at gate level, whose reasons name the
   locked bench as the fault. Coverage and mutants are not measured while they fail. ``make registers-listed``
   checks that each revision's registers run fails in the counter write lines alone (its bad case is the second
-  revision's RTL under the third revision's bench, which also fails the ``INTERVAL`` read-backs), ``make
-  registers-gates`` checks the same of a netlist on the kit's cell models, and ``make codel-unit`` checks the
-  re-entry count at the unit with 16383 bytes queued. Nothing stands in for the base's ``reentry`` cases or
-  for the ``reentry`` run at gate level.
+  revision's RTL under the third revision's bench, which also fails the ``INTERVAL`` read-backs). ``make
+  reentry-listed`` checks that each revision's reentry run prints exactly the mismatch lines of
+  ``tests/cases/reentry_listed.txt``, in order and without cycle numbers (its bad case is the base's RTL under
+  the second revision's bench, whose re-entries signal). ``make registers-gates`` and ``make reentry-gates``
+  check the same of a netlist on the kit's cell models, and ``make codel-unit`` checks the re-entry count at
+  the unit with 16383 bytes queued. Not checked while the lines stand: a first episode's mark count up to the
+  flow's last descriptors, and the case with re-entry difference 0, whose first episode does not start.
 * An idle period beyond the 2^21-tick wrap of the CoDel times (268 M cycles) is not simulated. The runs
   cover idle periods beyond 16 intervals at short intervals, where the scrub clamp acts.
 * The deficit can't reach its saturation limits. A refill happens only at zero or below and adds at most
