@@ -88,4 +88,8 @@ of 200 um leaves        SIGNOFF FAIL                        (ff)      (global   
 byte-bound second and   GDS, sign-off   +0.133 /  0         +0.142 /  2 / 0     0         +147 / 0      clock_power_byte_bound.rst
 third revisions         SIGNOFF FAIL    +0.134              +0.142    (incre-             cells
                                                             (ff)      mental)
+byte-bound sources in   GDS, sign-off   +0.222 /  0         +0.142 /  2 / 2 /   0         6.253 mm2     signoff_byte_bound_onepiece.rst
+one piece (clean,       SIGNOFF OPEN    +0.133 /            +0.142 /  0                   core, 47.5%
+three revisions,                        +0.134              +0.142    (global
+d20d9bb)                                                    (ff)      route)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
