@@ -116,3 +116,11 @@ Not run
 * ``make clock-levels``, ``make margins``, ``make correlation`` and ``make patch-budgets`` on this build. The
   first and last ran on the build folder's runs of the same layouts (run record Clock power on the byte-bound
   base).
+
+CI rehearsals
+-------------
+
+Each a clean clone, with ``build/`` on an empty folder and an empty HOME, running
+``.ci/run``: commit d20d9bb, 21 passed and 0 failed, the function check ending SIGNOFF PARTIAL with bench,
+coverage and mutants open on the rows of ``tb/pending``; commit de6ad38, with the listed registers and reentry
+checks in RTL and on the placed netlist, 27 passed and 0 failed in 922 s.
