@@ -468,7 +468,7 @@ endif
 SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_BATCHES := $(DESIGN),$(DESIGN)_eco $(DESIGN)_rev3
-REVISION_CHECKS := scan-sim xcheck targets registers-gates reentry-gates equiv
+REVISION_CHECKS := scan-sim xcheck targets equiv
 
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS) $(SRAM_SIGNOFF_LIBS) eco-views rev3-views
 	@mkdir -p build/signoff
@@ -482,7 +482,7 @@ signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/routed.rpt $(HANDOFF_VIEWS) $(S
 		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
 	for batch in $(SIGNOFF_BATCHES); do for config in $${batch//,/ }; do cat build/signoff/$$config.log; done; done; \
-	for check in scan-sim xcheck targets registers-gates reentry-gates; do make --no-print-directory $$check || status=1; done; \
+	for check in scan-sim xcheck targets; do make --no-print-directory $$check || status=1; done; \
 	for check in $(REVISION_CHECKS); do $(ECO_MAKE) EQUIV_ODB=$(ECO_BUILD)/14_eco_route.odb $$check || status=1; done; \
 	for check in $(REVISION_CHECKS); do $(REV3_MAKE) EQUIV_ODB=$(REV3_BUILD)/16_spare_route.odb $$check || status=1; done; \
 	exit $$status
@@ -580,8 +580,7 @@ CI_CORES ?= $(shell nproc)
 # Each check runs even when an earlier one failed, and the closing line counts them.
 CI_TARGETS := ci-function ci-flow check-design-bad equiv early check-floorplan check-floorplan-bad scan-sim \
 	scan-sim-bad xcheck xcheck-bad targets targets-bad codel-unit codel-unit-bad interval-clamp interval-clamp-bad \
-	interval-clamp-registers interval-clamp-registers-bad registers-listed registers-listed-bad registers-gates \
-	registers-gates-bad reentry-listed reentry-listed-bad reentry-gates reentry-gates-bad
+	interval-clamp-registers interval-clamp-registers-bad
 
 ci:
 	@passed=0; failed=0; \

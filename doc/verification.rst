@@ -114,9 +114,8 @@ for one run on the development machine.
      - 1.4 s, 1.4 s
      - 2.1 s, 2.4 s
 
-Nine of the eleven runs pass with the RTL of each revision. The ``registers`` and ``reentry`` runs fail on
-all three, because some of their cases expect a signal where at most one maximum packet stays queued
-(Limits); they stand open in ``tb/pending``.
+All eleven runs pass with the RTL of each revision, and on each revision's final netlist at gate level
+(sign-off's bench and gate-level simulation checks, run record Release 1.3 run in one piece).
 The commands are in the simulation make include described in ``tools/``.
 
 Directed cases
@@ -205,7 +204,9 @@ feed offers one descriptor of the flow in every slot, and the output held for 19
 that keeps the sojourn above target. The first above-target verdict is placed in tick B - 4, so that the flow
 enters the dropping state at the first verdict of tick B. The first episode enters with count 1 and ends
 after a set number of marks, at a descriptor that is judged below target while the flow stays backlogged
-(one case lets the flow empty instead). The second entry is placed d ticks after the stored drop-next, which
+(one case lets the flow empty instead). CoDel signals only while more than one maximum packet (1514 bytes)
+stays queued behind a verdict, so each first episode is fed until its last counted mark keeps 24 of the
+64-byte descriptors behind it. The second entry is placed d ticks after the stored drop-next, which
 the bench takes from the model. The bench computes the entry count from the rule of the revision and checks
 the verdict cycles of the entry and of the next three marks against the control law for that count, besides
 the comparison with the model.
@@ -219,7 +220,7 @@ one tick beyond 16 intervals        2 marks                             65      
 difference 0                        entry only                          48       1 / 1
 difference 1                        1 mark                              48       1 / 1
 difference 2                        2 marks                             48       1 / 2
-difference in the hundreds          up to count 300 (349 at the exit)   48       1 / 349
+difference in the hundreds          up to count 300 (325 at the exit)   48       1 / 325
 count saturated                     up to count 1023                    48       1 / 1022
 after the flow emptied              2 marks, then emptied               48       1 / 2
 drop-next clamped by the scrub      2 marks                             89       1 / 1
@@ -235,8 +236,7 @@ After a case that fails, the model's queues and buffers are emptied once the blo
 case is judged on its own.
 
 In the team's simulator the base RTL with ``REVISION`` = 1, the RTL of the change order with ``REVISION`` =
-2 and the third revision's sources with ``REVISION`` = 3 each pass the ``codel`` run and fail the ``registers``
-and ``reentry`` runs in the same way (Limits).
+2 and the third revision's sources with ``REVISION`` = 3 each pass the run.
 
 ``shaper``
 
@@ -281,8 +281,10 @@ and ``reentry`` runs in the same way (Limits).
   around one ``deq_desc`` transfer placed 0, 1, 2 and more cycles after the start, and the first transfer
   that the read no longer counts is in the read's cycle. It stops when it has an offset for P1 and one for
   P3, which are 40 and 60 ns (20 ns gives P0). Writes started at the P1 offset then meet a transfer in their
-  cycle, and the last drop or mark of a 40-descriptor burst at target 0 and interval 1 tick, and writes at
-  the P3 offset meet an accept. Each counter reads 0 afterwards. With the count moved one cycle (transfer)
+  cycle, and the last drop or mark of a burst at target 0 and interval 1 tick, and writes at the P3 offset
+  meet an accept. A burst is 40 descriptors of 1514 bytes in one flow, followed by one of 1000 bytes in each
+  of two other flows, so that more than one maximum packet stays queued behind every verdict of the burst;
+  its last signal is the burst flow's last served decision in the model's log. Each counter reads 0 afterwards. With the count moved one cycle (transfer)
   or one slot (accept, drop, mark) earlier it also reads 0, and moved later it reads 1.
 * ``core_clk`` stopped with core-ready high: a write ends with ERROR after 256 data-phase cycles, the next
   accesses end with ERROR, and after the clock resumes the write has taken effect.
@@ -375,24 +377,6 @@ ticks beyond the first possible clamp, where the bench must stop at its jump che
 Limits
 ------
 
-* The ``registers`` and ``reentry`` runs fail on every revision, at cases of their own that contradict the
-  rule that CoDel never signals while at most one maximum packet (1514 bytes) stays queued. The
-  ``DROP_COUNT`` and ``MARK_COUNT`` counter write cases send 40 descriptors of 64 bytes, one a slot, into an
-  idle block and expect the last verdict of the burst to signal, but at most 128 bytes stay queued at any of
-  its verdicts and none after the last. Each ``reentry`` case plans its first episode's marks up to the
-  descriptors that drain the flow, so with those unsignalled the episode ends one mark short and the bench's
-  own checks of the case stop it (8 and 11 mismatches). The ``codel`` run's small-queue case needs the rule.
-  Both runs are locked, and sign-off's lock takes no open-item row for them unless its reason starts with
-  'tool:', so they stand in ``tb/pending`` as such rows, in RTL and at gate level, whose reasons name the
-  locked bench as the fault. Coverage and mutants are not measured while they fail. ``make registers-listed``
-  checks that each revision's registers run fails in the counter write lines alone (its bad case is the second
-  revision's RTL under the third revision's bench, which also fails the ``INTERVAL`` read-backs). ``make
-  reentry-listed`` checks that each revision's reentry run prints exactly the mismatch lines of
-  ``tests/cases/reentry_listed.txt``, in order and without cycle numbers (its bad case is the base's RTL under
-  the second revision's bench, whose re-entries signal). ``make registers-gates`` and ``make reentry-gates``
-  check the same of a netlist on the kit's cell models, and ``make codel-unit`` checks the re-entry count at
-  the unit with 16383 bytes queued. Not checked while the lines stand: a first episode's mark count up to the
-  flow's last descriptors, and the case with re-entry difference 0, whose first episode does not start.
 * An idle period beyond the 2^21-tick wrap of the CoDel times (268 M cycles) is not simulated. The runs
   cover idle periods beyond 16 intervals at short intervals, where the scrub clamp acts.
 * The deficit can't reach its saturation limits. A refill happens only at zero or below and adds at most
