@@ -172,24 +172,10 @@ interval-clamp-bad: $(ECO_DESIGN) $(REV3_DESIGN) tests/codel/interval_clamp_tb.s
 registers_run = $(CHECK_SIM) $(wildcard tb/models/*.v) $(1) $(2)/gulbene_tm_model.sv $(2)/gulbene_tm_tb.sv \
 	--top gulbene_tm_tb +test=registers +period_ns=12.8 > $(3) 2>&1
 
-# The run fails on every revision in the counter write cases of DROP_COUNT and MARK_COUNT, whose bursts end
-# with a descriptor that leaves the block empty and is not signalled (a listed miss in tb/pending). The checks
-# take out those lines alone, and fail on any other mismatch, on a run that did not finish, and on a run that
-# counted more mismatches than it printed.
-REGISTERS_LISTED := ^MISMATCH in core cycle [0-9]+ \([0-9.]+ ns\): (bench: the burst does not end with a signal in cycle [0-9]+|(DROP|MARK)_COUNT after a write 4 cycles from a count at 0[0-9a-f]+: expected 00000001, seen 00000000)$$
-
-define judge_registers
-	status=0; $(1) || status=$$?; \
-		grep -v -e 'warning:' -e '^ *Time:' $(2) || true; \
-		test $$status -eq 0 && grep -qx -e 'BENCH PASS' -e 'BENCH FAIL' $(2) && \
-		{ grep -qx 'BENCH PASS' $(2) || grep -qx "$$(grep -c '^MISMATCH' $(2)) mismatches in test registers" $(2); } && \
-		! grep '^MISMATCH' $(2) | grep -v -E '$(REGISTERS_LISTED)'
-endef
-
 interval-clamp-registers: $(REV3_DESIGN)
 	@mkdir -p $(CHECKS_DIR)/interval_clamp
 	@echo "registers run of the third revision"
-	@$(call judge_registers,$(call registers_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/interval_clamp/registers.log),$(CHECKS_DIR)/interval_clamp/registers.log)
+	@$(call judge_run,$(call registers_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/interval_clamp/registers.log),$(CHECKS_DIR)/interval_clamp/registers.log,BENCH)
 	@grep -x "INTERVAL: a write of 65535 reads back 65534, revision 3 expects 65534" $(CHECKS_DIR)/interval_clamp/registers.log
 
 interval-clamp-registers-bad: $(ECO_DESIGN) $(REV3_DESIGN)
@@ -197,125 +183,7 @@ interval-clamp-registers-bad: $(ECO_DESIGN) $(REV3_DESIGN)
 	@if $(call judge_run,$(call registers_run,$(ECO_RTL_FILES),$(REV3_SRC)/tb,$(CASES_DIR)/registers_mixed.log),$(CASES_DIR)/registers_mixed.log,BENCH) \
 		> /dev/null; then echo "the third revision's registers run passed the second revision's RTL"; exit 1; fi
 	@$(call expect_lines,"INTERVAL all ones at 010: expected 0000fffe$(comma) seen 0000ffff" "INTERVAL written with 0000ffff at 010: expected 0000fffe$(comma) seen 0000ffff" "^INTERVAL: a write of 65535 reads back 65535$(comma) revision 3 expects 65534$$" "^BENCH FAIL$$",$(CASES_DIR)/registers_mixed.log)
-	@if grep "^MISMATCH" $(CASES_DIR)/registers_mixed.log | grep -v -E '$(REGISTERS_LISTED)' | \
-		grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$"; then \
+	@if grep "^MISMATCH" $(CASES_DIR)/registers_mixed.log | grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$"; then \
 		echo "the registers run failed the second revision's RTL beyond the INTERVAL read-back"; exit 1; fi
 	@echo "the third revision's registers run failed the second revision's RTL at the INTERVAL read-back of 65535 alone"
 
-# REGISTERS RUN, LISTED MISS
-
-.PHONY: registers-listed registers-listed-bad
-
-# The registers run of each revision, on its own RTL and bench, fails in the listed counter write lines alone.
-# This stands in for the locked registers run while that fails (tb/pending).
-registers-listed: $(ECO_DESIGN) $(REV3_DESIGN)
-	@mkdir -p $(CHECKS_DIR)/registers
-	@echo "registers run of the base"
-	@$(call judge_registers,$(call registers_run,$(RTL_FILES),tb,$(CHECKS_DIR)/registers/base.log),$(CHECKS_DIR)/registers/base.log)
-	@echo "registers run of the second revision"
-	@$(call judge_registers,$(call registers_run,$(ECO_RTL_FILES),$(ECO_SRC)/tb,$(CHECKS_DIR)/registers/revision2.log),$(CHECKS_DIR)/registers/revision2.log)
-	@echo "registers run of the third revision"
-	@$(call judge_registers,$(call registers_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/registers/revision3.log),$(CHECKS_DIR)/registers/revision3.log)
-	@echo "the registers run failed each revision in the listed counter write lines alone"
-
-# The second revision's RTL under the third revision's bench fails the INTERVAL read-backs as well, and the
-# check must fail it on those lines.
-registers-listed-bad: $(ECO_DESIGN) $(REV3_DESIGN)
-	@mkdir -p $(CASES_DIR)
-	@if $(call judge_registers,$(call registers_run,$(ECO_RTL_FILES),$(REV3_SRC)/tb,$(CASES_DIR)/registers_listed_mixed.log),$(CASES_DIR)/registers_listed_mixed.log) \
-		> /dev/null; then \
-		echo "the listed registers check passed the second revision's RTL under the third revision's bench"; exit 1; fi
-	@grep -qx "$$(grep -c '^MISMATCH' $(CASES_DIR)/registers_listed_mixed.log) mismatches in test registers" \
-		$(CASES_DIR)/registers_listed_mixed.log || { echo "the mixed run did not finish with all its mismatches printed"; exit 1; }
-	@grep '^MISMATCH' $(CASES_DIR)/registers_listed_mixed.log | grep -v -E '$(REGISTERS_LISTED)' > $(CASES_DIR)/registers_listed_mixed.unlisted || true
-	@test -s $(CASES_DIR)/registers_listed_mixed.unlisted || { echo "the mixed run has no line beyond the listed ones"; exit 1; }
-	@if grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$" $(CASES_DIR)/registers_listed_mixed.unlisted; then \
-		echo "the mixed run failed beyond the INTERVAL read-back"; exit 1; fi
-	@echo "the listed registers check failed the second revision's RTL under the third revision's bench, at the INTERVAL read-back alone"
-
-# The same run on the netlist of the build (the placed netlist until the final one exists), on the kit's cell
-# models, with the bench of the netlist's own revision. The base netlist under the third revision's bench must
-# fail it at the INTERVAL read-backs.
-REGISTERS_TB = $(dir $(patsubst %/,%,$(dir $(firstword $(RTL_FILES)))))tb
-registers_gates_run = $(GATE_SIM) $(1) $(2)/gulbene_tm_model.sv $(2)/gulbene_tm_tb.sv --top gulbene_tm_tb \
-	+test=registers +period_ns=12.8 > $(3) 2>&1
-
-.PHONY: registers-gates registers-gates-bad
-
-registers-gates: $(CHECK_NETLIST)
-	@mkdir -p $(CHECKS_DIR)/registers
-	@echo "registers run of $(CHECK_NETLIST) with $(REGISTERS_TB)"
-	@$(call judge_registers,$(call registers_gates_run,$(CHECK_NETLIST),$(REGISTERS_TB),$(CHECKS_DIR)/registers/netlist.log),$(CHECKS_DIR)/registers/netlist.log)
-	@echo "the registers run failed $(CHECK_NETLIST) in the listed counter write lines alone"
-
-registers-gates-bad: $(CHECK_NETLIST) $(REV3_DESIGN)
-	@mkdir -p $(CASES_DIR)
-	@if $(call judge_registers,$(call registers_gates_run,$(CHECK_NETLIST),$(REV3_SRC)/tb,$(CASES_DIR)/registers_gates_mixed.log),$(CASES_DIR)/registers_gates_mixed.log) \
-		> /dev/null; then \
-		echo "the listed registers check passed $(CHECK_NETLIST) under the third revision's bench"; exit 1; fi
-	@grep -qx "$$(grep -c '^MISMATCH' $(CASES_DIR)/registers_gates_mixed.log) mismatches in test registers" \
-		$(CASES_DIR)/registers_gates_mixed.log || { echo "the mixed run did not finish with all its mismatches printed"; exit 1; }
-	@grep '^MISMATCH' $(CASES_DIR)/registers_gates_mixed.log | grep -v -E '$(REGISTERS_LISTED)' > $(CASES_DIR)/registers_gates_mixed.unlisted || true
-	@test -s $(CASES_DIR)/registers_gates_mixed.unlisted || { echo "the mixed run has no line beyond the listed ones"; exit 1; }
-	@if grep -v ": INTERVAL .* expected 0000fffe, seen 0000ffff$$" $(CASES_DIR)/registers_gates_mixed.unlisted; then \
-		echo "the mixed run failed beyond the INTERVAL read-back"; exit 1; fi
-	@echo "the listed registers check failed $(CHECK_NETLIST) under the third revision's bench, at the INTERVAL read-back alone"
-
-# REENTRY RUN, LISTED MISS
-
-.PHONY: reentry-listed reentry-listed-bad reentry-gates
-
-# The reentry run must print exactly the mismatch lines of tests/cases/reentry_listed.txt, in order and
-# without cycle numbers, and count no more than it printed. This stands in for the locked reentry run while
-# that fails (tb/pending): every other comparison of the run with the model, and the second entries' marks
-# against the control law, still pass.
-REENTRY_LISTED := tests/cases/reentry_listed.txt
-reentry_run = $(CHECK_SIM) $(wildcard tb/models/*.v) $(1) $(2)/gulbene_tm_model.sv $(2)/gulbene_tm_tb.sv \
-	--top gulbene_tm_tb +test=reentry +period_ns=12.8 > $(3) 2>&1
-reentry_gates_run = $(GATE_SIM) $(1) $(2)/gulbene_tm_model.sv $(2)/gulbene_tm_tb.sv --top gulbene_tm_tb \
-	+test=reentry +period_ns=12.8 > $(3) 2>&1
-
-define judge_reentry
-	status=0; $(1) || status=$$?; \
-		grep -v -e 'warning:' -e '^ *Time:' $(2) || true; \
-		test $$status -eq 0 && grep -qx 'BENCH FAIL' $(2) && \
-		grep -qx "$$(grep -c '^MISMATCH' $(2)) mismatches in test reentry" $(2) && \
-		grep '^MISMATCH' $(2) | sed -E 's/^MISMATCH in core cycle [0-9]+ \([0-9.]+ ns\): //' > $(2).seen && \
-		grep -v '^#' $(REENTRY_LISTED) | diff $(2).seen -
-endef
-
-reentry-listed: $(ECO_DESIGN) $(REV3_DESIGN) $(REENTRY_LISTED)
-	@mkdir -p $(CHECKS_DIR)/reentry
-	@echo "reentry run of the base"
-	@$(call judge_reentry,$(call reentry_run,$(RTL_FILES),tb,$(CHECKS_DIR)/reentry/base.log),$(CHECKS_DIR)/reentry/base.log)
-	@echo "reentry run of the second revision"
-	@$(call judge_reentry,$(call reentry_run,$(ECO_RTL_FILES),$(ECO_SRC)/tb,$(CHECKS_DIR)/reentry/revision2.log),$(CHECKS_DIR)/reentry/revision2.log)
-	@echo "reentry run of the third revision"
-	@$(call judge_reentry,$(call reentry_run,$(REV3_RTL_FILES),$(REV3_SRC)/tb,$(CHECKS_DIR)/reentry/revision3.log),$(CHECKS_DIR)/reentry/revision3.log)
-	@echo "the reentry run printed each revision's listed mismatch lines and no other"
-
-# The base RTL, which restarts every entry at count 1, under the second revision's bench: the check must fail
-# it with the lines of the re-entry rule's cases beyond the listed ones.
-reentry-listed-bad: $(ECO_DESIGN) $(REENTRY_LISTED)
-	@mkdir -p $(CASES_DIR)
-	@if $(call judge_reentry,$(call reentry_run,$(RTL_FILES),$(ECO_SRC)/tb,$(CASES_DIR)/reentry_mixed.log),$(CASES_DIR)/reentry_mixed.log) \
-		> /dev/null; then echo "the listed reentry check passed the base RTL under the second revision's bench"; exit 1; fi
-	@$(call expect_lines,"^MISMATCH.*: rpt_valid: expected 1$(comma) seen 0" "^MISMATCH.*: deq_desc: expected",$(CASES_DIR)/reentry_mixed.log)
-	@echo "the listed reentry check failed the base RTL under the second revision's bench, whose re-entries signal"
-
-# The same on the build's netlist, with the bench of the netlist's own revision.
-reentry-gates: $(CHECK_NETLIST) $(REENTRY_LISTED)
-	@mkdir -p $(CHECKS_DIR)/reentry
-	@echo "reentry run of $(CHECK_NETLIST) with $(REGISTERS_TB)"
-	@$(call judge_reentry,$(call reentry_gates_run,$(CHECK_NETLIST),$(REGISTERS_TB),$(CHECKS_DIR)/reentry/netlist.log),$(CHECKS_DIR)/reentry/netlist.log)
-	@echo "the reentry run printed the listed mismatch lines of $(CHECK_NETLIST) and no other"
-
-.PHONY: reentry-gates-bad
-
-# The base netlist under the second revision's bench must fail it in the re-entry rule's cases.
-reentry-gates-bad: $(CHECK_NETLIST) $(ECO_DESIGN) $(REENTRY_LISTED)
-	@mkdir -p $(CASES_DIR)
-	@if $(call judge_reentry,$(call reentry_gates_run,$(CHECK_NETLIST),$(ECO_SRC)/tb,$(CASES_DIR)/reentry_gates_mixed.log),$(CASES_DIR)/reentry_gates_mixed.log) \
-		> /dev/null; then echo "the listed reentry check passed $(CHECK_NETLIST) under the second revision's bench"; exit 1; fi
-	@$(call expect_lines,"^MISMATCH.*: rpt_valid: expected 1$(comma) seen 0" "^MISMATCH.*: deq_desc: expected",$(CASES_DIR)/reentry_gates_mixed.log)
-	@echo "the listed reentry check failed $(CHECK_NETLIST) under the second revision's bench, whose re-entries signal"
