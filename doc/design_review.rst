@@ -93,8 +93,9 @@ Findings
      - medium
      - The slow corner takes read and setup tables simulated on the kit's netlist at ss, 1.60 V, 100 C
        (``scripts/sram_characterise.py``). A 1 leaves dout 2.8 to 4.9 ns after the falling edge, and the
-       capture flops beside the macros keep +0.995 ns at worst. The outputs' transition of 0.58 to 2.0 ns at
-       ss is over the kit's 0.5 ns, so the view takes the standard cells' limit at ss, 1.5 ns.
+       capture flops beside the macros keep +0.994 ns at worst on release 1.3. The outputs' transition of
+       0.58 to 2.0 ns at ss is over the kit's 0.5 ns, so the view takes the standard cells' limit at ss,
+       1.5 ns.
      - sign-off setup and slew at ss with that view
    * - S1
      - Shaper at 10 Mb/s with 1514-byte descriptors. The charge came at the output load, after the next
@@ -301,7 +302,7 @@ Findings
      - A skew bound of 0.15 ns lets the tree builder spend the whole target on timing.
      - medium
      - The builder gets no bound, so it may spend skew on timing, and the flow's two balance steps set the
-       skew (0.415 ns over the registers on the byte-bound base). Under 0.15 ns it kept 401 ps back for
+       skew (0.415 ns over the registers on release 1.3). Under 0.15 ns it kept 401 ps back for
        routing, which took up the whole bound, and built that base with 39 more buffers and 6 mm more wire. A
        bound of zero (trial 9 of release 1.2) had raised the routed skew and the clock power.
      - run record Clock power on the byte-bound base

@@ -307,7 +307,7 @@ Plan
 * Registers are clustered by their density. In the dense regions they stand about 20 um apart (about 2,900 a
   mm2), and a leaf takes up to 30 registers within 200 um. Release 1.1's leaves held 18.9 registers on
   average (224 leaves). The builder aims at 0.30 ns of slew at the registers at ss, which keeps the 150 ps
-  clock slew limit at tt (release 1.2.1 reads 145.2 ps, the byte-bound base 140.3 ps).
+  clock slew limit at tt (release 1.3 reads 140.3 ps).
 * The SRAM clock pins leave the tree while it is built, so that the tree's depth follows the register region
   and not the die. Each pin then gets a leaf of its own, a ``clkbuf_2`` beside the pin outside the macro halo,
   whose delay at the pin's load is close to that of a loaded register leaf. Its input is that of a register
@@ -389,7 +389,7 @@ tree left as they are (``flow/13_eco_edit.tcl``, ``flow/14_eco_route.tcl``):
   verdict's last-count field. It writes a wrapper around ``eco/reentry_count.sv`` with the polarities of
   those nets.
 * Synthesis maps the patch alone, with the arrival and required times of the routed base
-  (``eco/reentry_patch.sdc``), to about 105 cells. It uses none of the cells that need a free site beside them.
+  (``eco/reentry_patch.sdc``), to about 107 cells. It uses none of the cells that need a free site beside them.
 * The edit stage removes the fill, adds the patch cells and one tie cell, moves the pins over, and places
   each new cell at the mean place of the CoDel pins it connects, with registers of other units left out.
   The legalizer moves only new cells while every base cell is locked, and keeps 4 free sites on each side of
@@ -397,8 +397,10 @@ tree left as they are (``flow/13_eco_edit.tcl``, ``flow/14_eco_route.tcl``):
   registers, whose horizontal tracks the base's wires already take, and the incremental global route left 5
   gcells over on the release 1.2 base. Sign-off's frozen check holds the place of every base cell and macro,
   the spares among them. Sizing of the new cells, and buffers only on the new nets, then close timing with
-  every base cell untouched, to 0.2 ns short of zero by the flow's placement estimate, which read +0.147 ns
-  where sign-off read +0.044 on release 1.2.1. The spares keep their ``dont_touch`` throughout.
+  every base cell untouched, to 0.3 ns short of zero by the flow's placement estimate, which takes the patch's
+  nets shorter than they route, and without ``clkbuf_1`` and ``buf_1``, the two weakest buffers. On release
+  1.3 that estimate read +0.064 ns after the repair where sign-off read +0.133 ns. The spares keep their
+  ``dont_touch`` throughout.
 * The route stage routes the opened nets incrementally, repairs antennas, and puts the fill back.
 
 The change adds no register, so no clock leaf or scan chain changes, and the scan chain report of the base

@@ -3,7 +3,7 @@ Gulbene-TM integration notes
 
 `gulbene_tm` is a hard block of 2978.96 by 2135.20 um on sky130hd. Its ports, registers and behaviour are in
 Gulbene-TM interface. These notes give what the chip needs to place, power, clock and test it. The figures are
-those of release 1.2.1, from the run record Release 1.2.1 run in one piece, on the base, unless a line names
+those of release 1.3, from the run record Release 1.3 run in one piece, on the base, unless a line names
 another.
 
 Views
@@ -15,10 +15,10 @@ both corners and the SDC of the functional mode. The second revision's views are
 under ``build/gulbene_tm_eco/handoff``, and the third revision's by ``make rev3-views`` under
 ``build/gulbene_tm_rev3/handoff``. ``make handoff-readback`` reads the LEF and each Liberty in a fresh session
 of the open tools with the kit's views, places the block in a top of its own and times a register path through
-it. Its command, run on the views of each of the three revisions of release 1.2.1, found the 276 pins in both
+it. Its command, run on the views of each of the three revisions of release 1.3, found the 276 pins in both
 views with the same names and directions, every pin with a shape, and the 20 top register paths met at both
-corners. Each Liberty carries its own corner's delays: the clock-to-output arc of ``deq_valid`` starts at 5.248
-ns in the ss view and 1.792 ns in the ff view.
+corners. Each Liberty carries its own corner's delays: the clock-to-output arc of ``deq_valid`` starts at 5.398
+ns in the ss view and 1.841 ns in the ff view.
 
 The Liberty models hold the functional mode only. ``scan_en``, ``test_mode`` and ``ahb_htrans[0]`` have no
 arc (the first two are held by case analysis, the last is not read), and ``core_rst_n`` has a setup arc only,
@@ -50,37 +50,37 @@ y = 29.68 + 81.6 k um and VSS at y = 70.48 + 81.6 k um (k = 0 to 25), 26 of each
 pins and are meant to be the chip's met5 grid over the block, joined at both ends or along their length.
 Signals use met1 to met4 only. The block's own static drop on the workload is 0.121% on VDD and 0.120% on VSS
 with the straps held at the supply, so of the 2% budget per rail the chip grid may take the rest. The power on
-the workload at tt is 139.0 mW, of which the nine SRAMs are 111.0 mW. Both figures rest on the SRAMs' typical
+the workload at tt is 139.4 mW, of which the nine SRAMs are 111.0 mW. Both figures rest on the SRAMs' typical
 view and the 8 mW per macro of the limits, so they are estimates.
 
 Clocks
 ------
 
 Both clocks enter as ports. The latencies below are sign-off's mean arrival at the registers of each clock at
-each corner, with its own parasitics and no derate, on the release 1.2 base (run record Release 1.2 run in
-one piece); the spread at ss is from ``make clock-levels`` on the same run. The second and third revisions
-keep the base's tree and read within 0.003 ns of these means. Release 1.1's figures are those of its own
-commit.
+each corner, with its own parasitics and no derate, on release 1.3's base; the spread at ss is from ``make
+clock-levels`` on the same run. The second and third revisions keep the base's tree and read within 0.003 ns
+of these means. Earlier releases' figures are those of their own commits.
 
 ==========  ============  ==========================  ==========  ================
 clock       corner        insertion min/mean/max      skew        port skew
 ==========  ============  ==========================  ==========  ================
-core_clk    ss_100C_1v60  4.069 / 4.293 / 4.460 ns    0.391 ns    0.168 ns (worst
+core_clk    ss_100C_1v60  3.932 / 4.137 / 4.347 ns    0.415 ns    0.210 ns (worst
                                                                   corner)
-core_clk    tt_025C_1v80  mean 2.327 ns
-core_clk    ff_n40C_1v95  mean 1.501 ns
-ahb_hclk    ss_100C_1v60  0.889 / 0.893 / 0.899 ns    0.010 ns
-ahb_hclk    tt_025C_1v80  mean 0.506 ns
-ahb_hclk    ff_n40C_1v95  mean 0.345 ns
+core_clk    tt_025C_1v80  mean 2.257 ns
+core_clk    ff_n40C_1v95  mean 1.471 ns
+ahb_hclk    ss_100C_1v60  0.816 / 0.833 / 0.840 ns    0.024 ns
+ahb_hclk    tt_025C_1v80  mean 0.472 ns
+ahb_hclk    ff_n40C_1v95  mean 0.320 ns
 ==========  ============  ==========================  ==========  ================
 
-The core_clk skew above counts the SRAM clock pins; over the registers alone it is 0.325 ns. The SRAM clock
-pins have leaves of their own and arrive within the registers' range. The Liberty models carry the tree as the
+The core_clk skew above counts the SRAM clock pins, which have leaves of their own and arrive within the
+registers' range (3.985 to 4.132 ns), so over the registers alone it is the same 0.415 ns. The Liberty models carry the tree as the
 clock-tree arcs of each clock pin, so a chip that balances its own registers against the block takes the
 block's mean insertion at each corner as the block's clock latency.
 
-The core_clk port drives about 1 mm of met4 to the tree's first buffer, 0.154 pF at tt, where release 1.1's
-port net was 0.005 pF. The chip's clock driver sees that load.
+The core_clk port drives 1.13 mm of met3 and met4 to the tree's first buffer (``make clock-levels``), 0.186 pF
+at tt in sign-off's parasitics, where release 1.1's port net was 0.005 pF. The chip's clock driver sees that
+load.
 
 Port budgets
 ------------
@@ -106,7 +106,7 @@ Resets
 
 ``core_rst_n`` resets the core asynchronously and is released through a synchronizer, and ``ahb_hresetn``
 resets the fabric side directly, with recovery and removal timed against ``ahb_hclk`` (removal at least
-+0.204 ns, at ff). Each needs at least two cycles of its own clock, and they may come in either order or
++0.248 ns, at ff). Each needs at least two cycles of its own clock, and they may come in either order or
 together (Gulbene-TM interface, Resets). After ``core_rst_n`` ends, the block initializes its tables for 512
 core cycles, and answers register accesses with ERROR until then.
 
@@ -127,10 +127,12 @@ through every chain of the final netlist.
 Estimates
 ---------
 
-The SRAMs have a typical Liberty view only. Every path that touches them is timed with that view and a 10%
-derate, so those slacks are estimates (the worst SRAM read path, from the falling edge at ``u_desc_mem0`` into
-its capture flop, has +4.225 ns at ss by ``make margins`` on the release 1.2 run). The SRAMs' power is taken as
-8 mW each.
+The kit has a 25 C typical Liberty view of the SRAMs only. At ss the block is timed with read and setup tables
+simulated on the kit's netlist at ss, 1.60 V, 100 C, and at tt and ff with the typical view and a 10% derate,
+so the SRAM paths at tt and ff and the view's hold, pin capacitance and power are estimates (Gulbene-TM block
+plan, Timing budgets). The worst SRAM read path at ss, from the falling edge into a capture flop beside the
+macro, has +0.994 ns (``g_flow_store.u_flow_mem0`` into ``read_data[16]``, by the router's timer on
+sign-off's parasitics of the base). The SRAMs' power is taken as 8 mW each.
 
 Left to the chip
 ----------------
@@ -159,10 +161,10 @@ The second revision (the change order's re-entry rule) is an ECO of the routed b
 pins, pin order, power grid, clock tree, scan chains and spare cells. Sign-off's frozen check holds the ports,
 pins, pin order, outline, clock tree, the place of every base cell and macro, met5 and via4 to the base. The
 grid's met4 straps and met1 rails share their layers with signals, so its grid check and LVS cover them, and
-the scan shift against the base's chain report covers the chains. It adds 133 cells in the CoDel logic (104 of
-the re-entry logic, one tie cell and 28 buffers), each legalized with 4 free sites on each side, removes,
-moves and resizes no base cell, and reroutes 325 nets. Its slack at sign-off is +0.044 ns for setup at ss and
-+0.031 ns for hold at ff, and its drop and power are those of the base. Its views replace the base's one for one.
+the scan shift against the base's chain report covers the chains. It adds 147 cells in the CoDel logic (107 of
+the re-entry logic, one tie cell and 39 buffers), each legalized with 4 free sites on each side, removes,
+moves and resizes no base cell, and reroutes 346 nets. Its slack at sign-off is +0.133 ns for setup at ss and
++0.142 ns for hold at ff, and its drop and power are those of the base. Its views replace the base's one for one.
 
 Third revision
 --------------
@@ -171,7 +173,7 @@ The third revision (the ``INTERVAL`` clamp) is a metal-only change of the second
 seven cells are spares of cluster 2, so every cell, fill and tie cell keeps its master and place, and only
 met1 to met4 and their vias change. Sign-off's frozen check holds the ports, pins, pin order, outline, clock
 tree, the cells and fill of every layer below the metal, met5 and via4 to the second revision, with 0 cells
-added, removed, moved or resized and 32 nets rerouted. Its slack at sign-off is +0.048 ns for setup at ss and
-+0.031 ns for hold at ff, and its drop and power are those of the base. Its views replace the second
+added, removed, moved or resized and 35 nets rerouted. Its slack at sign-off is +0.134 ns for setup at ss and
++0.142 ns for hold at ff, and its drop and power are those of the base. Its views replace the second
 revision's one for one. Software can't tell the revisions apart by a register: the ``ID`` register is the same
 in all three.

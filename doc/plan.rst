@@ -448,9 +448,9 @@ cycle. A north input has 7.9 ns inside the block after its 4.5 ns budget, and a 
 through logic alone, because 11 ns in plus 11 ns out exceeds the fabric period. A macro read has the half
 cycle after the falling edge. At ss the macros' simulated view puts a 1 on dout 2.8 to 4.9 ns after the
 falling edge (0.002 to 0.05 pF), and the precharge after the rising edge before it has already brought every
-other bit to 0, so the capture flop beside the macro keeps +0.995 ns at worst on the byte-bound base. The view comes from the kit's
-schematic netlist, without the wiring of the macro's layout. The 512-bit search is one cycle, built as a
-two-level priority tree.
+other bit to 0, so the capture flop beside the macro keeps +0.994 ns at worst on release 1.3's base. The view
+comes from the kit's schematic netlist, without the wiring of the macro's layout. The 512-bit search is one
+cycle, built as a two-level priority tree.
 
 Scan and clock gating
 ---------------------

@@ -92,4 +92,11 @@ byte-bound sources in   GDS, sign-off   +0.222 /  0         +0.142 /  2 / 2 /   
 one piece (clean,       SIGNOFF OPEN    +0.133 /            +0.142 /  0                   core, 47.5%
 three revisions,                        +0.134              +0.142    (global
 d20d9bb)                                                    (ff)      route)
+clock balance and       routed, flow's  not read  n/a       not read  0 (trial  not read  6.253 mm2     signoff_release13_onepiece.rst
+overflow trials 1 to 6  extraction                                    5), else            core
+(scratch, not kept)                                                   not read
+release 1.3 in one      GDS, sign-off   +0.222 /  0         +0.142 /  2 / 2 /   0         6.253 mm2     signoff_release13_onepiece.rst
+piece (clean, three     SIGNOFF PASS,   +0.133 /            +0.142 /  0                   core, 47.5%
+revisions, cdd637e)     release runs    +0.134              +0.142    (global
+                                                            (ff)      route)
 ======================  ==============  ========  ========  ========  ========  ========  ============  ==========================
