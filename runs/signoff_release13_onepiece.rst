@@ -203,4 +203,5 @@ CI rehearsal
 
 A clean clone of cdd637e, with ``build/`` on an empty folder and an empty HOME, ran ``.ci/run`` during the
 one-piece run's sign-off: 19 passed, 0 failed, in 918 s; its function check passed lock, design, bench (15 of
-15), mutants and coverage and ended SIGNOFF PARTIAL, as a run of some groups does.
+15), mutants and coverage and ended SIGNOFF PARTIAL, as a run of some groups does. A clean clone of 67714e2,
+the commit that records this run, ran it again in the same way: 19 passed, 0 failed, in 899 s.
